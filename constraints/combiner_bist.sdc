@@ -1,0 +1,2 @@
+# Memory BIST runs at the core clock with the functional constraints.
+source constraints/combiner_func.sdc

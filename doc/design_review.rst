@@ -1,0 +1,180 @@
+Design review
+=============
+
+The plan was reviewed twice from the requirements and the plan alone, before
+design work. Each finding below has its failing case, the fix now in the
+specification, and the test or run that covers it. Bench runs are named by
+their plusargs; flow runs by their stage in the runs table.
+
+Findings of the first review
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The last uplink vector ends 1 to 5 cycles before a downlink strobe, and
+       a gate that closes on the slot type stops the partitions with the
+       vector in P1 to P3, losing its beam or repeating a stale one.
+     - high
+     - Partition gates follow the data: open on a valid beat, a swap marker or
+       a pending weight load at T1, close after 12 idle cycles at T1.
+     - bench ``test=gating``: beam samples counted per symbol across uplink,
+       downlink, guard and uplink
+   * - R2
+     - A swap marker on beat 0 loads the bank one edge late, so antennas 0
+       and 1 of that sample use the old weights.
+     - high
+     - The marker rides on the idle cycle before beat 0; the bank loads at the
+       edge that registers beat 0.
+     - bench ``test=swap``: old weights up to the swap and new ones from the
+       first sample after it, in all four beams
+   * - R3
+     - Update rounding is not removed by the matching downdate, so the
+       factor drifts without bound; a clamp only at zero misses diagonals
+       below L.
+     - high
+     - Clamp at L and skip the row; rebuild every ``REBUILD_PERIOD``
+       snapshots and after a clamp.
+     - model long run of over 100,000 snapshots; bench ``test=interferer``
+   * - R4
+     - A clear lands with a snapshot half way through the array, and rows 5
+       to 8 apply its rotated vectors to the fresh factor.
+     - high
+     - Every clear stops acceptance and drains the array first.
+     - bench ``test=collisions``: clear in a pilot symbol with a strong
+       interferer
+   * - R5
+     - BIST during traffic spans a strobe; the solver reads March data as a
+       steering vector and the partitions swap to bad weights.
+     - high
+     - BIST start marks the codebook invalid, drains the array, aborts the
+       solve and clears the shadow-complete flags; ring access to macro
+       contents gets the error status.
+     - bench ``test=bist_traffic``: BIST started mid-uplink with strobes
+       during the run
+   * - R6
+     - A ring reset released mid-frame leaves the node out of step; one with a
+       bridge request pending lets the core act on cleared payload.
+     - high
+     - Frames are separated by an idle beat and the node decodes only after
+       one; payload registers have no reset and change only while idle.
+     - bench ``test=resets``: ring reset released at each beat position and
+       with a request pending, each followed by an access
+   * - R7
+     - Copying each row when it finishes the snapshot in flight mixes
+       snapshots in a pilot burst and copies nothing in a data symbol.
+     - high
+     - Latch m at the request; copy each row when it has finished m, or at
+       once.
+     - bench ``test=workload`` and ``test=collisions``: solve in a pilot burst
+       checked against the model after exactly ``SOLVE_SEQ`` snapshots, and a
+       solve in a data symbol
+   * - R8
+     - A plain complex rotation takes 12 multiplies, 196 cycles a snapshot at
+       4 cells; the 10-multiply form needs 19-bit operands.
+     - high
+     - A pre-adder and a 19x18 multiplier in each cell.
+     - figure ``bench_qr_interval_cycles`` of ``test=workload``
+   * - R9
+     - Solver and ring share port 0 of the codebook and weights SRAMs; a ring
+       write between two solver reads gives a mixed steering vector.
+     - high
+     - Arbiter with solver priority; a steering vector is read in one burst.
+     - bench ``test=collisions``: ring codebook write and weight readback in
+       the strobe cycle and during a solve
+   * - R10
+     - In MX the weights SRAM's port-1 pins face the core edge, with no rows
+       near most of ``dout1``.
+     - high
+     - The macro is lifted 40 um for a port-1 collar strip.
+     - placed top: collar registers beside the pins, no capacitance
+       violation on ``dout1`` (runs table)
+   * - R11
+     - The north macro row leaves 11 um, with ``u_window0``'s clock and
+       control pins at the core edge.
+     - medium
+     - Die widened to 2,840 x 1,420 um, row starting at x = 70 um.
+     - floorplan check script on the placed top
+   * - R12
+     - At 5 or 6 cells whole rows cannot meet 768/N because row 1 alone
+       costs 154 cycles.
+     - medium
+     - Whole-row groupings for 2 to 4 cells; row 1 split at 5 and 6 (not
+       built: the array accepts 2 to 4).
+     - figure ``bench_qr_interval_cycles`` at the chosen ``ROT_CELLS``
+   * - R13
+     - The SRAMs' typical view with a 10% derate does not show the 2.1 times
+       slowdown of the cells at ss.
+     - medium
+     - SRAM timing marked as an estimate; the half-cycle read path must close
+       with the typical clock-to-output scaled by 2.1.
+     - slack on the read-data capture paths at ss (runs table)
+   * - R14
+     - A core reset shorter than two ring cycles completes no ring access
+       with an error, so software cannot see it.
+     - low
+     - Sticky ``CORE_RESET`` bit in the ring domain, cleared by writing 1.
+     - bench ``test=resets``: short core reset, then a ring read of the bit
+
+Findings of the second review
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The partition sums ``w^T x`` while the MVDR weight satisfies
+       ``w^H a = 1``; a steering vector with complex elements then cancels
+       the wanted signal.
+     - high
+     - The solver sends ``conj(w)``; the array takes ``x^H`` as its input
+       row; the codebook holds the unconjugated response.
+     - bench ``test=workload`` with a non-broadside direction; model check of
+       unit gain toward the steering direction
+   * - S2
+     - A rebuild that resets the slot pointer and fill flag leaves the
+       overwritten slot's vector in the factor.
+     - high
+     - A rebuild keeps the pointer, the fill flag and ``WRITTEN`` and replays
+       only the written slots; a clear, reset or BIST cancels a pending
+       rebuild.
+     - bench ``test=interferer`` (rebuild after a clamp); model replay test
+   * - S3
+     - An interferer close to the beam direction gives weights beyond
+       Q1.15.
+     - high
+     - The weights are scaled by a common power of two, and the shift is
+       loaded with the bank (address 8) and swapped with it.
+     - bench ``test=interferer``; solver unit test with ``e > 0``
+   * - S4
+     - A ring rewrite of a direction, one word per frame, is half done when a
+       solve reads it.
+     - high
+     - Eight-word staging buffer committed in one burst after antenna 7.
+     - bench ``test=collisions``
+   * - S5
+     - Back-to-back ring frames reach a busy bridge with no backpressure.
+     - high
+     - Busy status without execution; reads are split into a request and a
+       fetch.
+     - bench ``test=resets`` and ring unit test
+   * - S6
+     - The sample that starts a symbol is not defined relative to
+       ``sym_strobe``.
+     - medium
+     - The strobe is on the idle cycle before beat 0 of the symbol's first
+       vector; a due swap is sent at a strobe without samples too.
+     - bench ``test=swap``

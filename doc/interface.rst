@@ -1,0 +1,452 @@
+Interface
+=========
+
+This document specifies what is seen at the ports of ``combiner`` and
+``beam`` and through the register ring, fully enough to verify the block from
+outside. The arithmetic behind the beam samples and the weights is in the
+specification.
+
+Top ports
+---------
+
+Every input is registered at its pin in the domain of its clock, and every
+output comes from a register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - edge
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - south
+     - core clock, 13.02 ns
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - south
+     - core reset, active low
+   * - ``samp_valid``
+     - in
+     - 1
+     - ``clk``
+     - west
+     - sample beat valid
+   * - ``samp_first``
+     - in
+     - 1
+     - ``clk``
+     - west
+     - beat 0 of a vector
+   * - ``samp_data``
+     - in
+     - 48
+     - ``clk``
+     - west
+     - beat k: ``{q[2k+1], i[2k+1], q[2k], i[2k]}``
+   * - ``sym_strobe``
+     - in
+     - 1
+     - ``clk``
+     - south
+     - symbol boundary, on the idle cycle before beat 0
+   * - ``slot_type``
+     - in
+     - 2
+     - ``clk``
+     - south
+     - 0 downlink, 1 guard, 2 uplink data, 3 uplink pilot; sampled with
+       ``sym_strobe``
+   * - ``beam_valid``
+     - out
+     - 1
+     - ``clk``
+     - east
+     - one-cycle pulse per beam sample vector
+   * - ``beam_data``
+     - out
+     - 128
+     - ``clk``
+     - east
+     - beam b at bits ``32b+31:32b``, ``{Q[15:0], I[15:0]}``
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - south
+     - ring clock, 50 ns
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - async
+     - south
+     - ring reset, active low
+   * - ``ring_in_valid``
+     - in
+     - 1
+     - ``ring_clk``
+     - south
+     - ring beat valid
+   * - ``ring_in_data``
+     - in
+     - 16
+     - ``ring_clk``
+     - south
+     - ring beat
+   * - ``ring_out_valid``
+     - out
+     - 1
+     - ``ring_clk``
+     - south
+     - forwarded beat valid
+   * - ``ring_out_data``
+     - out
+     - 16
+     - ``ring_clk``
+     - south
+     - forwarded beat
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - south
+     - scan and collar test mode
+   * - ``scan_en``
+     - in
+     - 1
+     - static
+     - south
+     - scan shift enable
+   * - ``scan_in``
+     - in
+     - 33
+     - ``clk``, ``ring_clk``
+     - south
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 33
+     - ``clk``, ``ring_clk``
+     - south
+     - scan chain outputs
+
+Sample timing
+~~~~~~~~~~~~~
+
+A vector is four beats on consecutive cycles followed by at least one idle
+cycle, one vector every 5 cycles at full rate. ``sym_strobe`` may be high only
+on an idle cycle. The vector whose beat 0 follows the strobe is the first
+vector of the symbol, and it and every later vector use the weights swapped at
+that strobe.
+
+The beam sample of a vector leaves on ``beam_data`` with ``beam_valid`` high
+10 cycles after the edge that registers its beat 3 at ``samp_data``. With
+``samp_data`` beat 3 presented in cycle n, ``beam_valid`` is high in cycle
+n + 10. ``beam_data`` holds its value between pulses. All four beams change in
+the same cycle.
+
+Partition ports
+---------------
+
+All partition ports are on the north edge. Every input is registered at the
+pin (P1) and every output comes from a register (P6).
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     - gated core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - synchronized core reset, active low
+   * - ``samp_valid``, ``samp_first``, ``samp_data``
+     - in
+     - 1, 1, 48
+     - sample beats as at the top
+   * - ``samp_swap``
+     - in
+     - 1
+     - swap marker, on the idle cycle before beat 0
+   * - ``wload_valid``
+     - in
+     - 1
+     - weight-load write strobe for this partition
+   * - ``wload_addr``
+     - in
+     - 4
+     - 0 to 7 antenna weight, 8 output shift
+   * - ``wload_data``
+     - in
+     - 32
+     - ``{w_q, w_i}`` Q1.15, or the shift in bits 4:0
+   * - ``beam_valid``
+     - out
+     - 1
+     - beam sample valid, one cycle
+   * - ``beam_data``
+     - out
+     - 32
+     - ``{y_q, y_i}``
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1, 1
+     - test controls
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 6, 6
+     - six scan chains
+
+A vector whose beat 3 is registered in P1 at edge E gives ``beam_valid`` right
+after edge E + 5.
+
+Register ring
+-------------
+
+The ring is a 16-bit daisy chain on ``ring_clk``. A frame is four beats with
+``ring_in_valid`` high, and frames are separated by at least one idle beat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - beat
+     - bits
+     - field
+   * - 0
+     - 15:12
+     - node, 1 for this block
+   * - 0
+     - 11:10
+     - operation: 0 none, 1 write, 2 read request, 3 read fetch
+   * - 0
+     - 9:8
+     - status: sent as 0; 1 done, 2 busy, 3 error
+   * - 0
+     - 7:0
+     - tag, returned unchanged
+   * - 1
+     - 15:0
+     - register address
+   * - 2
+     - 15:0
+     - data bits 31:16
+   * - 3
+     - 15:0
+     - data bits 15:0
+
+The node forwards every beat with a latency of two ring cycles: a beat on
+``ring_in_data`` in cycle n leaves on ``ring_out_data`` in cycle n + 2. A frame
+for another node leaves unchanged. A frame for this node leaves with its
+status set and, for a fetch, with the read data in beats 2 and 3.
+
+The core registers are reached through a request and acknowledge bridge, so
+an access takes longer than a frame. Writes are posted and reads are split:
+
+* A write is accepted with status 1 when the bridge is idle and executed after
+  the frame leaves. With the bridge busy it returns status 2 and is not
+  executed.
+* A read request is accepted with status 1 when the bridge is idle and starts
+  the read. With the bridge busy it returns status 2.
+* A fetch returns status 1 and the data of the last accepted read once that
+  read has completed, status 2 while it is still in progress, and status 3 if
+  it ended in error or no read was accepted since the ring reset.
+* Any access to a core register while the core is in reset returns status 3.
+  A read accepted before the reset ends in error. A posted write that does not
+  complete sets ``RING_STATUS.WRITE_ERROR``.
+
+A host polls with fetch frames until a read completes. Registers in the ring
+domain (addresses ``0xFF00`` and above) complete at once.
+
+After a ring reset the node forwards beats but decodes nothing until a beat
+that follows an idle beat.
+
+Register map
+------------
+
+Addresses are 16-bit word addresses of 32-bit registers. Bits not listed read
+0 and ignore writes. A write to a read-only or unmapped address has no effect
+and sets ``RING_STATUS.WRITE_ERROR``; a read of an unmapped address ends in
+error.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - bits
+   * - ``0x0000``
+     - ``CAPABILITY``
+     - RO
+     - ``0x0001_0844``
+     - 3:0 ``ROT_CELLS``, 7:4 partitions (4), 11:8 antennas (8), 31:16 version
+   * - ``0x0001``
+     - ``CONTROL``
+     - RW
+     - 0
+     - 0 ``SNAP_EN``, 1 ``SOLVE_EN``
+   * - ``0x0002``
+     - ``COMMAND``
+     - WO
+     - 0
+     - 0 ``WINDOW_CLEAR``, 1 ``BIST_START``, 2 ``REBUILD``,
+       3 ``CODEBOOK_VALID``, 4 ``CLEAR_FLAGS``; write 1 to act
+   * - ``0x0003``
+     - ``SNAP_DECIM``
+     - RW
+     - 0
+     - 7:0 offer one in ``SNAP_DECIM + 1`` vectors
+   * - ``0x0004``
+     - ``DIAG_LOAD``
+     - RW
+     - 256
+     - 16:0 ``L`` in element units
+   * - ``0x0005``
+     - ``REBUILD_PERIOD``
+     - RW
+     - 4096
+     - 15:0 accepted snapshots between rebuilds, 0 never
+   * - ``0x0006``
+     - ``OUT_SHIFT``
+     - RW
+     - 15
+     - 4:0 nominal partition output shift
+   * - ``0x0008`` to ``0x000B``
+     - ``BEAM_DIR0`` to ``BEAM_DIR3``
+     - RW
+     - 0
+     - 4:0 codebook direction of beam b
+   * - ``0x0010``
+     - ``STATUS``
+     - RO
+     - 0
+     - 0 codebook valid, 1 clamp (sticky), 2 shift limit (sticky), 3 BIST
+       busy, 4 BIST done, 5 window full, 6 rebuild busy, 7 solve busy,
+       8 clear busy, 9 rebuild pending
+   * - ``0x0011``
+     - ``BIST_RESULT``
+     - RO
+     - 0
+     - 4:0 port-0 fail of window 0 to 2, codebook, weights; 12:8 port-1
+       fail in the same order; 16 done
+   * - ``0x0012``
+     - ``ACCEPT_COUNT``
+     - RO
+     - 0
+     - snapshots accepted
+   * - ``0x0013``
+     - ``DROP_COUNT``
+     - RO
+     - 0
+     - snapshots offered and dropped
+   * - ``0x0014``
+     - ``SWAP_MISS_COUNT``
+     - RO
+     - 0
+     - strobes at which a due swap found a shadow bank incomplete
+   * - ``0x0015``
+     - ``CLAMP_COUNT``
+     - RO
+     - 0
+     - clamped downdates
+   * - ``0x0016``
+     - ``SOLVE_COUNT``
+     - RO
+     - 0
+     - completed solves
+   * - ``0x0017``
+     - ``SOLVE_SEQ``
+     - RO
+     - 0
+     - 15:0 m of the last completed solve
+   * - ``0x0018``
+     - ``WINDOW``
+     - RO
+     - 0
+     - 8:0 ``WRITTEN``, 23:16 slot pointer
+   * - ``0x0019``
+     - ``BEAM_SHIFT``
+     - RO
+     - 0
+     - 5 bits per beam at 8b+4:8b, shift sent in the last solve
+   * - ``0x001A``
+     - ``BIST_CYCLES``
+     - RO
+     - 0
+     - core cycles of the last BIST run
+   * - ``0x0100`` to ``0x01FF``
+     - ``CODEBOOK``
+     - RW
+     - none
+     - ``{direction[4:0], antenna[2:0]}``, ``{a_q, a_i}`` Q1.15
+   * - ``0x0200`` to ``0x02FF``
+     - ``WEIGHTS``
+     - RO
+     - none
+     - ``{solve[2:0], beam[1:0], antenna[2:0]}``, ``{w_q, w_i}`` as sent
+   * - ``0xFF00``
+     - ``RING_STATUS``
+     - RW1C
+     - 0
+     - 0 ``CORE_RESET`` (sticky), 1 ``WRITE_ERROR`` (sticky), 2 core in
+       reset (live, read only)
+
+Counters saturate at their maximum. ``CLEAR_FLAGS`` clears the sticky bits of
+``STATUS``. ``CODEBOOK_VALID`` marks the codebook valid; reset and BIST mark it
+invalid. ``BEAM_DIR``, ``OUT_SHIFT`` and the codebook validity are taken at
+the start of each solve, and ``DIAG_LOAD`` at each initialization of the
+factor.
+
+Reads of ``CODEBOOK`` return the SRAM contents. A write fills the staging
+buffer word of its antenna, and the write to antenna 7 commits the buffer to
+its direction.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - solver and ring on the codebook or weights SRAM in one cycle
+     - the solver goes first; the ring's request is held and served after
+       the solver's burst
+   * - ring write to a direction that the solver is reading
+     - the eight-word commit and the solver's eight reads are each one
+       burst, so the solver reads the whole old or the whole new vector
+   * - ring read of a weights word that a solve is writing
+     - order free: the old or the new word
+   * - window read and write of one slot
+     - the oldest vector is read before the new one is written
+   * - BIST and any function on a macro
+     - BIST wins; ring accesses to ``CODEBOOK`` and ``WEIGHTS`` end in error,
+       acceptance stops, a solve is aborted
+   * - swap copy and a shadow write in one cycle
+     - the copy takes the shadow contents before the write
+   * - symbol strobe during a solve
+     - the new solve is held, one deep, and starts when the running one ends
+   * - ``WINDOW_CLEAR``, ``REBUILD`` or ``BIST_START`` during BIST
+     - ignored
+   * - ``REBUILD`` or a due rebuild during a clear
+     - ignored; a clear or BIST cancels a pending rebuild
+   * - ring access during a core reset
+     - status 3; the sticky ``CORE_RESET`` is set
+   * - ring reset with a bridge request pending
+     - the core completes the access; its result is discarded, and the ring
+       side issues no new request until the core has dropped its
+       acknowledge

@@ -1,0 +1,565 @@
+Uplink beam combiner specification
+==================================
+
+The combiner takes the eight antenna streams of one 10 MHz TDD carrier at
+15.36 Msps and forms four beams. Each beam is steered at a codebook direction
+and places nulls toward the interference seen in guard periods and pilots,
+using the minimum-variance distortionless response (MVDR) weight
+``w = R^-1 R^-H a / ||R^-H a||^2``, where ``R`` is the upper-triangular
+square-root factor of the sample covariance of a sliding window of 256
+snapshots and ``a`` is the steering vector.
+
+The block is built in sky130hd (``sky130_fd_sc_hd``) at 76.8 MHz, five times
+the sample rate, so one sample vector arrives every 5 core cycles. Four
+identical hardened partitions (``beam``, instances ``u_beam0`` to ``u_beam3``)
+weight and sum the antennas. The top (``combiner``) holds the sample capture
+and broadcast, the snapshot window, the QR array, the triangular solver, five
+SRAMs with their BIST, and the register ring.
+
+Ports, registers and the ring protocol are specified in the interface
+document. The arithmetic is specified here bit for bit, and the reference
+model in ``model/`` follows it.
+
+Levels and sizes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - planned standard cells
+   * - partition
+     - ``beam``
+     - ``u_beam0`` to ``u_beam3``
+     - 14,000 each
+   * - top
+     - ``combiner``
+     - top
+     - 18,000 of its own
+
+The planned sizes are estimates. The sizing parameter ``ROT_CELLS`` (2 to 6)
+sets the number of rotation cells in the QR array. It is fixed at the first
+synthesis, and the counts of that synthesis are recorded in the runs table.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - domain
+   * - ``clk``
+     - 13.02 ns (76.8 MHz)
+     - samples, partitions, QR array, solver, SRAMs, BIST, core registers
+   * - ``ring_clk``
+     - 50 ns (20 MHz), asynchronous to ``clk``
+     - ring node and the ring side of the bridge
+
+In the ``shift`` mode both clocks run at 40 ns (25 MHz). The modes are
+``func``, ``shift`` and ``bist`` at the top, and ``func`` and ``shift`` in the
+partition. ``bist`` is the functional mode with the SRAM collars selecting the
+BIST controller.
+
+``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Both are
+active low, asserted asynchronously and released through a two-stage reset
+synchronizer in their own domain. The partitions take the synchronized core
+reset on their ``rst_n``.
+
+A core reset alone returns every core register, the QR array, the solver, the
+BIST controller and the partitions to their reset state. Samples presented
+during the reset are ignored. The ring keeps running: frames are forwarded,
+ring-domain registers stay readable, and accesses to core registers complete
+with the error status. A sticky bit in the ring domain (``RING_STATUS.CORE_RESET``)
+records that a core reset happened, however short. The bit is set while the
+ring-domain copy of the core reset is asserted, and it is cleared by writing 1
+to it.
+
+A ring reset alone returns the ring node and the ring side of the bridge to
+their reset state. Frames arriving during the reset are not forwarded and
+``ring_out_valid`` is low. After the reset the node forwards every frame but
+decodes nothing until a beat that follows an idle beat, so it never acts on
+the tail of a frame cut by the reset. The core keeps running. A core access
+in flight completes in the core, and its result is discarded.
+
+No port accepts a transfer while the logic behind it is in reset.
+
+Samples in
+----------
+
+The front end delivers one sample vector every 5 cycles as four beats of 48
+bits on ``samp_data``, two antennas per beat. Beat k carries
+``{q[2k+1], i[2k+1], q[2k], i[2k]}``, 12 bits each, two's complement.
+``samp_valid`` is high on the four beats and ``samp_first`` marks beat 0. The
+fifth cycle is idle.
+
+``sym_strobe`` marks a symbol boundary. It is asserted for one cycle, on an
+idle cycle, and the next vector whose beat 0 follows it is the first vector of
+the new symbol. ``slot_type`` is sampled with ``sym_strobe`` and applies to the
+vectors of that symbol (0 downlink, 1 guard, 2 uplink data, 3 uplink pilot).
+The strobe is given in downlink symbols too, when no samples flow. A strobe
+on a cycle with ``samp_valid`` high is outside this specification: it is still
+taken as a symbol boundary, and the vector in flight may use mixed weights.
+
+``capture`` registers the beats, the strobe and the slot type at the west edge
+(stage T1). The broadcast to the partitions has two more register stages: T2
+at the middle of the partition row and T3 above each partition's pins, one
+copy per partition, so all four partitions see a beat in the same cycle.
+
+Partition pipeline
+------------------
+
+Each partition holds two weight banks, shadow and active. A bank holds eight
+complex weights ``w[0..7]`` (16-bit I and Q, Q1.15, word ``{w_q, w_i}``) and a
+5-bit output shift ``s``. The shadow bank is written over the weight-load bus
+(addresses 0 to 7 the weights, address 8 the shift, addresses 9 to 15 have no
+effect). Both banks reset to zero.
+
+The swap marker ``samp_swap`` is high on the idle cycle before beat 0. The
+partition registers it in P1, and at the next edge, the edge that registers
+beat 0, the active bank is loaded from the shadow bank. Every antenna of that
+sample and of the samples after it uses the new bank in all four partitions. A
+shadow write in the same cycle as the copy lands after the copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - P1
+     - input registers at the north pins (samples, marker, weight load)
+   * - P2, P3
+     - two complex 12x16 products (eight real multipliers)
+   * - P4
+     - pair sum and accumulation over the four beats
+   * - P5
+     - rounding and saturation
+   * - P6
+     - output registers at the north pins
+
+The beam sample is ``y = sum over a of w[a] x[a]`` with no conjugation (the
+solver sends the conjugate of the MVDR weight). Products and sums are exact in
+32 bits. After beat 3, I and Q are each rounded and saturated:
+``y = sat16((acc + (s > 0 ? 2^(s-1) : 0)) >>> s)``, where ``sat16`` clamps to
+[-32768, 32767]. ``beam_valid`` is a one-cycle pulse per vector and
+``beam_data`` is ``{y_q, y_i}``.
+
+Latency
+~~~~~~~
+
+From the edge that registers the last beat of a vector in T1 to the edge that
+launches its beam sample on ``beam_data``, the registers are T1, T2, T3, P1 to
+P6 and the top's output register T4 at the east edge: 10 cycles, against the
+limit of 11. The spare cycle is held for a third multiplier stage. The
+weight-load bus passes through the same T2 and T3 stages as the samples, so a
+weight write and a swap marker keep their order.
+
+Snapshot window
+---------------
+
+``snapshot`` offers a vector to the QR array when the current symbol is a
+guard or pilot symbol (``slot_type`` 1 or 3), snapshot acceptance is enabled,
+and the decimation counter allows it: of the vectors of such symbols, one in
+every ``SNAP_DECIM + 1`` is offered. The counter restarts at each strobe. An
+offered vector is accepted only when the QR array can take it and no clear,
+rebuild or BIST run is active. Otherwise it is dropped and ``DROP_COUNT``
+increments.
+
+An accepted vector is 192 bits, ``V = {q[7], i[7], ..., q[0], i[0]}`` (24 bits
+an antenna). It is stored in slot ``w`` of the window as two 32-bit words in
+each of the three window SRAMs: SRAM k, half h (address ``{w, h}``) holds
+``V[64k + 32h + 31 : 64k + 32h]``. Before the new vector is written, the
+oldest vector is read from the same slot. The pair enters the QR array as one
+snapshot: an update with the new vector, then a downdate with the oldest.
+Until the window has filled once (``w`` has wrapped), there is no oldest
+vector and the snapshot is an update only.
+
+The slot pointer and the fill flag are cleared by a core reset, a window clear
+(ring command) and the end of a BIST run. ``WRITTEN`` counts the slots written
+since then, up to 256.
+
+QR array
+--------
+
+The array keeps the upper-triangular factor ``R`` (8x8 complex, real
+diagonal, 36 elements) with ``R^H R = L^2 I + sum of x x^H`` over the window,
+where ``L`` is the diagonal loading (``DIAG_LOAD``). The input row of an
+update or downdate is ``x^H``: element j of the row is ``(2 i[j], -2 q[j])``,
+the conjugated sample in element units (one element unit is half a sample
+LSB). The diagonal reciprocals ``1/R_ii`` are kept beside ``R``.
+
+The 36 virtual cells of the triangular array are folded onto ``ROT_CELLS``
+physical rotation cells. Row i (1 to 8) owns elements ``R_ii`` to ``R_i8``.
+Each row takes a stream of snapshots in order, applies the update with the
+new vector and then the downdate with the oldest vector, and passes both
+rotated vectors (elements i+1 to 8) to the next row. The array advances in
+periods: in one period row i works on the snapshot that row i-1 finished in
+the previous period, so up to eight snapshots are in flight and the interval
+between snapshots is set by the busiest cell. A period ends when every cell
+has finished its work, and a new snapshot can enter row 1 at each period
+boundary.
+
+.. list-table:: Row grouping
+   :header-rows: 1
+
+   * - ``ROT_CELLS``
+     - rows per cell
+     - multiply cycles per snapshot
+     - required interval
+   * - 2
+     - {1,8,3,6}, {2,7,4,5}
+     - 336
+     - 384
+   * - 3
+     - {1,5}, {2,4}, {3,6,7,8}
+     - 228
+     - 256
+   * - 4
+     - {1,8}, {2,7}, {3,6}, {4,5}
+     - 168
+     - 192
+   * - 5, 6
+     - row 1's internal elements split over two cells
+     - at most 768/``ROT_CELLS``
+     - 154, 128
+
+Each rotation cell has a pre-adder, one pipelined 19x18 multiplier and an
+adder. A row pass costs 7 multiplies at the boundary and 10 for each internal
+element (complex products in three multiplies, with the parameter sums formed
+once per row). A row of e elements costs ``7 + 10(e - 1)`` multiplies per pass.
+The read-modify-write of a stored element is a loop that pipelining cannot
+shorten, so a cell never issues two operations on the same element closer
+than its loop latency. The interval figure measured by the workload includes
+every wait for the inverse square root and for these loops.
+
+Initialization and clamp
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+After reset, a window clear, a rebuild and a BIST run, the factor is
+``R = L I`` and every reciprocal is ``isqrt(float(L * L))``. A ``DIAG_LOAD``
+of 0 is taken as 1.
+
+In exact arithmetic every diagonal element stays at or above ``L``. A
+downdate whose boundary finds ``t < L^2`` or ``16 t <= r^2`` (see below) is
+clamped: ``R_ii`` becomes ``L``, its reciprocal ``isqrt(float(L * L))``, the
+row's internal elements are left as they are, the rotated oldest vector
+passed to row i+1 is the input vector unchanged, the sticky flag
+``STATUS.CLAMP`` is set, ``CLAMP_COUNT`` increments and a rebuild is
+requested.
+
+Rebuild
+~~~~~~~
+
+Rounding errors that enter through an update are not removed by the matching
+downdate. The factor is therefore rebuilt every ``REBUILD_PERIOD`` accepted
+snapshots (0 disables the count) and after a clamp. A rebuild starts at the
+next strobe of an uplink data symbol (``slot_type`` 2). It stops acceptance,
+drains the array, reinitializes the factor and replays as updates only the
+slots written since the last window clear, reset or BIST run, oldest first.
+The slot pointer, the fill flag and ``WRITTEN`` are kept. Vectors offered
+meanwhile are dropped and counted, and the solver keeps its last copy. A
+window clear, a core reset or a BIST run cancels a pending rebuild.
+
+Drained clear
+~~~~~~~~~~~~~
+
+Any clear of the factor (window clear, rebuild, end of BIST) first stops
+acceptance and waits until the last accepted snapshot has left row 8. Only
+then are the factor, the reciprocals and the snapshot sequence count
+reinitialized (and, for a window clear or BIST, the slot pointer, the fill
+flag and ``WRITTEN``).
+
+Solver and weight load
+----------------------
+
+At each strobe of an uplink symbol (``slot_type`` 2 or 3), with the solver
+enabled and the codebook valid, a solve is requested. A request that arrives
+during a solve is held, one deep, and starts when the solve ends.
+
+The solve first takes a consistent copy of ``R`` and the reciprocals. At the
+request the array latches m, the sequence number of the newest snapshot that
+has entered row 1 since the last clear. Row i is copied at the end of the
+period in which it finishes snapshot m, or at once if it already has, so the
+copy holds exactly the first m snapshots. An idle array is copied at once.
+``SOLVE_SEQ`` reports m for the last completed solve.
+
+The codebook holds the array response ``a`` of each direction, not
+conjugated. For each beam b the solver reads the steering vector of direction
+``BEAM_DIR[b]`` from the codebook (eight consecutive reads with the ring held
+off), solves ``R^H u = a`` and ``R w = u`` and scales ``w`` by
+``1/||u||^2``. The four beams are interleaved through one floating-point
+multiply-add unit. The conjugated weights are scaled by a common power of two
+so that they fit Q1.15, and the partition's output shift becomes
+``OUT_SHIFT - e`` (see Arithmetic). The weights go to the weights SRAM at
+``{symbol[2:0], beam[1:0], antenna[2:0]}`` (the last eight solves) and over
+the weight-load bus into each partition's shadow bank, the shift last. A beam
+is complete when its nine words are written.
+
+At the next strobe, if all four shadow banks are complete, the swap marker is
+sent on the idle cycle of that strobe and the complete flags clear. Otherwise
+the active banks stay and ``SWAP_MISS_COUNT`` increments. A strobe without
+samples still sends a due marker, and the partitions swap on it.
+
+Arithmetic
+----------
+
+Rounding
+~~~~~~~~
+
+``rnd(X, k)`` for an integer X and k > 0 is ``floor((X + 2^(k-1)) / 2^k)``
+(round half up, an arithmetic shift after adding half), and ``X * 2^-k`` for
+k <= 0. ``sat(X, W)`` clamps X to the W-bit two's complement range, and
+``satu(X, W)`` to [0, 2^W - 1].
+
+Floating point
+~~~~~~~~~~~~~~
+
+The reciprocals, the inverse square root and the solver use a small
+sign-magnitude float ``F = (sgn, M, E)`` with value ``(-1)^sgn M 2^E``. M is
+17 bits, in [2^16, 2^17) when the value is not zero, and E is 8-bit two's
+complement. Zero is ``(0, 0, 0)``.
+
+``norm(sgn, X, E)`` for an integer ``X >= 0`` gives zero for ``X = 0``.
+Otherwise it shifts X left (exactly) or right (by ``rnd``) so that the result
+lies in [2^16, 2^17), adjusting E. If rounding gives 2^17, M becomes 2^16 and
+E increments. An exponent above 127 saturates to ``M = 2^17 - 1, E = 127``,
+and one below -128 gives zero.
+
+``fmul(a, b)`` is ``norm(sgn_a xor sgn_b, M_a M_b, E_a + E_b)``, or zero if
+either is zero.
+
+``fadd(a, b)``: if either is zero the result is the other. Otherwise let p be
+the operand with the larger exponent (a if they are equal) and q the other,
+``d = E_p - E_q``. The magnitudes are aligned with 20 guard bits:
+``P = M_p * 2^20`` and ``Q = floor(M_q * 2^20 / 2^d)`` (0 when d > 40). With
+equal signs the result is ``norm(sgn_p, P + Q, E_p - 20)``. With different
+signs it is ``norm(sgn_p, P - Q, E_p - 20)`` if ``P >= Q``, and
+``norm(sgn_q, Q - P, E_p - 20)`` otherwise (zero if equal). ``fsub(a, b)`` is
+``fadd`` with the sign of b inverted.
+
+``float(X)`` of an integer is ``norm(sign of X, |X|, 0)``.
+
+``fix(f, F, W)`` converts to a W-bit two's complement integer with F
+fraction bits: the magnitude ``rnd(M, -(E + F))`` is saturated to
+``2^(W-1) - 1`` and then given the sign.
+
+Inverse square root
+~~~~~~~~~~~~~~~~~~~
+
+``isqrt(f)`` for a positive F. If E is odd, ``Z = 2 M`` and ``E' = E - 1``,
+otherwise ``Z = M`` and ``E' = E``, so Z is in [2^16, 2^18) and stands for
+``Z / 2^16`` in [1, 4). The seed comes from a table indexed by
+``n = Z >> 11`` (32 to 127):
+``y0 = floor(2^17 / sqrt((n + 0.5) / 32) + 0.5)``. One Newton step follows:
+
+#. ``q = rnd(y0 * y0, 17)``
+#. ``p = rnd(Z * q, 16)``
+#. ``h = 3 * 2^17 - p``
+#. ``y1 = rnd(y0 * h, 18)``
+
+The result is ``norm(0, y1, -17 - (E' + 16) / 2)``. Its relative error is
+below 2^-16.
+
+Boundary rotation
+~~~~~~~~~~~~~~~~~
+
+Row i in an update (sign +1) or a downdate (sign -1) with ``r = R_ii`` and
+input element ``a = v_i`` (integers in element units):
+
+#. ``t = r * r + sign * (a_r * a_r + a_i * a_i)`` (exact)
+#. a downdate with ``t < L * L`` or ``16 t <= r * r`` is clamped (above)
+#. ``y = isqrt(float(t))``, which becomes the row's reciprocal
+#. ``R_ii = satu(rnd(M_t * M_y, -(E_t + E_y)), 17)``
+#. ``c = sat(rnd(r * M_y, -(E_y + 15)), 18)``
+#. ``s_r = sat(rnd(a_r * M_y, -(E_y + 15)), 18)`` and ``s_i`` alike
+
+``c``, ``s_r`` and ``s_i`` are Q2.15. These are the seven multiplies of the
+boundary: three before the inverse square root and four after it.
+
+Internal rotation
+~~~~~~~~~~~~~~~~~
+
+For each element j > i, with ``R = R_ij`` and ``v = v_j`` (complex, 18-bit
+element units) and ``s* = s_r - j s_i``:
+
+* update: ``R' = c R + s* v``
+* downdate: ``R' = c R - s* v``
+* both: ``v' = c v - s R``
+
+Each result is the exact sum of exact products, then ``sat(rnd(X, 15), 18)``
+for the real and imaginary parts. The order of the products does not change
+the result. ``v'`` goes to row i+1.
+
+Solver
+~~~~~~
+
+``R_kj`` enter the solver as ``float`` of their integer parts and the
+reciprocals ``d_i`` as stored. The steering element ``a_i`` enters as
+``norm`` of its Q1.15 parts with E = -15 (that is, ``float(a) * 2^-15``). Every
+step below is one ``fmul`` followed by one ``fadd`` or ``fsub``, in the order
+given, each rounded.
+
+Forward, i = 1 to 8, with ``acc = a_i``, for k = 1 to i-1 ascending:
+``acc_r -= R_kr u_kr``, ``acc_r -= R_ki u_ki``, ``acc_i -= R_kr u_ki``,
+``acc_i += R_ki u_kr`` (here ``R_k = R_ki`` in the matrix, ``R_kr`` and
+``R_ki`` its real and imaginary parts); then ``u_i = acc d_i`` (two
+``fmul``).
+
+Back, i = 8 down to 1, with ``acc = u_i``, for k = i+1 to 8 ascending, with
+``R_k = R_ik``: ``acc_r -= R_kr w_kr``, ``acc_r += R_ki w_ki``,
+``acc_i -= R_kr w_ki``, ``acc_i -= R_ki w_kr``; then ``w_i = acc d_i``.
+
+Norm: ``n = 0``, then for i = 1 to 8: ``n += u_ir u_ir``, ``n += u_ii u_ii``.
+Then ``y = isqrt(n)``, ``g = fmul(y, y)`` and ``w_i = w_i g`` (two ``fmul``).
+A zero ``n`` (a zero steering vector) gives zero weights with ``e = 0``.
+
+Scaling: ``e_max`` is the largest ``E + 17`` over the sixteen non-zero parts
+of ``w``. ``e = max(e_max, OUT_SHIFT - 31)``. The partition shift is
+``s = OUT_SHIFT - e``; if that is negative, s is 0 and the sticky flag
+``STATUS.SHIFT_LIMIT`` is set. Each weight is sent as
+``{fix(-w_ii, 15 - e, 16), fix(w_ir, 15 - e, 16)}``, the conjugate.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - contents
+     - port 0
+     - port 1
+   * - ``u_window0`` to ``u_window2``
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - 256-snapshot window
+     - oldest read, new write
+     - BIST only
+   * - ``u_codebook``
+     - ``sky130_sram_1kbyte_1rw1r_32x256_8``
+     - 32 directions by 8 antennas
+     - ring write, solver read
+     - BIST only
+   * - ``u_weights``
+     - ``sky130_sram_1kbyte_1rw1r_32x256_8``
+     - solved weights, last 8 solves
+     - solver write, ring read
+     - BIST only
+
+All functional traffic uses port 0, so the ports never meet on one address.
+Each macro stands behind a wrapper (``sram_512x32``, ``sram_256x32``) and a
+collar (``sram_collar``) placed at its pins. The collar holds the input
+multiplexers between function and BIST and the registers that capture read
+data at the first rising edge after the read. The macros give read data after
+the falling edge of their clock, so only the test-mode multiplexer may stand
+before the capture register. In test mode the capture registers take the XOR
+of the macro's address, data and control inputs, so the logic around each
+SRAM is observable in scan, and both ports are deselected.
+
+The macros have a typical Liberty view only. Their timing at ss and ff rests on
+that view with a 10% derate and is an estimate. Standard cells slow down about
+2.1 times from typical to ss at 1.60 V and 100 C, so the half-cycle read path
+must also close with the macro's typical clock-to-output scaled by 2.1.
+
+A codebook direction is written through an eight-word staging buffer. Ring
+writes to antennas 0 to 7 of a direction fill the buffer. The write to antenna
+7 commits the whole buffer to the codebook in eight consecutive cycles, with
+the solver's read held off, so a steering vector is always read whole, either
+old or new. The codebook and weights SRAMs are shared by solver and ring
+through an arbiter that gives the solver priority and holds the ring's
+request until it is served.
+
+Memory BIST
+-----------
+
+One controller (``mbist``) tests all five macros in parallel at the core clock.
+A run is March C- (10N) on port 0, ``{up(w0); up(r0,w1); up(r1,w0);
+down(r0,w1); down(r1,w0); up(r0)}`` with all-zero and all-one words, then a
+read-port pass (6N) that writes through port 0 and reads through port 1:
+``{up(w 0x55555555); up(r1 0x55555555); up(w 0xAAAAAAAA); up(r1 0xAAAAAAAA);
+down(w address); down(r1 address)}``, where the address pattern is the word
+address replicated. The 512-word macros take 16 x 512 = 8,192 operations; the
+256-word ones finish earlier and wait. A run is started from the ring and ends
+with a pass/fail bit for each port of each macro and a done bit.
+
+At the start of a run the codebook is marked invalid, snapshot acceptance
+stops and the array drains, any solve is aborted, and the shadow-complete
+flags are cleared, so no swap marker is sent and the partitions keep their
+weights. Ring accesses to macro contents during a run complete with the error
+status. After the run the window is cleared, the factor gets a drained clear,
+and the solver waits until the codebook is reloaded and marked valid.
+
+Clock gating
+------------
+
+The ``clk`` root sits in the spine above the channel between ``u_beam1`` and
+``u_beam2``. Six clock gates (``clock_gate`` on ``sky130_fd_sc_hd__sdlclkp``)
+stand beside the root: one for each partition, one for the QR array and one
+for the solver. Each enable comes from a register placed beside its gate.
+
+A partition gate opens on a valid beat or a swap marker at T1, or a pending
+weight load, one edge before P1 needs the clock. It closes only after
+``samp_valid`` has been low at T1 for 12 cycles and no weight load is pending,
+so the pipeline always drains. The QR gate closes only when the array is
+empty, nothing is offered, and no clear or rebuild is pending. The solver gate
+closes when no solve or weight load is pending. Start events for a gated block
+are held as levels until it takes them. In a downlink slot with the ring
+running all six gates are closed. The test enable of every gate is
+``test_mode``, so every register is clocked in scan.
+
+Test
+----
+
+Full scan covers the partitions and the top. Chains are built by clock domain
+and never exceed 600 flops, with 550 as the planning limit. Each partition has
+six chains on ``scan_in[5:0]`` and ``scan_out[5:0]`` at its north edge. The top
+has eight ``clk`` chains and one ``ring_clk`` chain on ``scan_in[32:0]`` and
+``scan_out[32:0]``; the remaining bits pass the partitions' chains through
+the top. No chain ends on the first stage of a synchronizer.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - period
+     - 13.02 ns at ss, 1.60 V, 100 C, and hold at ff
+   * - uncertainty
+     - 0.39 ns setup, 0.05 ns hold, every clock and mode
+   * - sample input delay
+     - 5.9 ns
+   * - beam output delay
+     - 5.2 ns
+   * - ``sym_strobe``, ``slot_type`` input delay
+     - 5.2 ns
+   * - ring in and out
+     - 25 ns each way
+   * - port driver and load
+     - ``sky130_fd_sc_hd__buf_4``, 20 fF
+   * - partition ports
+     - half the period on each side of the pin, one set for all four placements
+   * - static IR drop
+     - 2% of the supply at the top and 1% in the partition (3% in all), with
+       6 mW for each SRAM macro
+
+Floorplan
+---------
+
+The die is a 2:1 rectangle. Samples enter on the west edge, beams leave on the
+east edge, and ring, timing, clock and test pins enter on the south edge east
+of the partitions. The four partitions sit in one row along the south edge in
+R0 with all pins on their north edge and plain channels of 30 um. The window
+SRAMs and the codebook stand in one row along the north edge in R0, with port
+0 facing the spine and a strip above them for the port-1 collars. The weights
+SRAM stands in the south-east corner, in MX so that port 0 faces the spine,
+lifted off the core edge for its port-1 collar strip. The spine between the
+partition row and the SRAM row carries the broadcast registers over each
+partition's pins, the clock root and gates, and the top logic. Partitions use
+met1 to met4 and the top met1 to met5. The partition outline is fixed at RTL
+freeze from 50% utilization, and the die follows.
