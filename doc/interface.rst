@@ -270,8 +270,31 @@ an access takes longer than a frame. Writes are posted and reads are split:
 A host polls with fetch frames until a read completes. Registers in the ring
 domain (addresses ``0xFF00`` and above) complete at once.
 
+Further rules of the node:
+
+* The node takes the status of beat 0 from the address on the pins in the
+  next cycle, so it knows whether the access is for a ring-domain register.
+  Ring-domain registers always answer status 1, even while the bridge is busy
+  or the core is in reset, so ``RING_STATUS`` can be read during a core reset.
+* A frame for this node with operation 0 gets status 1 and does nothing.
+* A fetch ignores its address. Beats 2 and 3 carry read data only with status
+  1; with status 2 or 3 they pass unchanged.
+* A core access starts only after beat 3, so a frame cut short by a ring reset
+  is never executed, even though its beat 0 already left with status 1.
+* A refused access changes nothing: after a read request refused with status
+  2 or 3, a fetch still returns the earlier read. A read accepted while an
+  earlier core read is still in flight becomes the last accepted read, and the
+  earlier result is discarded.
+* A write refused with status 3 does not set ``WRITE_ERROR``; an accepted
+  write that fails (read-only or unmapped address, a memory during BIST, or
+  cut short by a core reset) does.
+* A core reset during an access ends it in error, even when the core had
+  finished and the acknowledge had not yet reached the ring side.
+
 After a ring reset the node forwards beats but decodes nothing until a beat
-that follows an idle beat.
+that follows an idle beat. An idle beat in the last cycle of the reset counts,
+so with the two-stage reset synchronizer a frame can start two ring cycles
+after ``ring_rst_n`` rises.
 
 Register map
 ------------
@@ -405,7 +428,10 @@ error.
      - 0 ``CORE_RESET`` (sticky), 1 ``WRITE_ERROR`` (sticky), 2 core in
        reset (live, read only)
 
-Counters saturate at their maximum. ``CLEAR_FLAGS`` clears the sticky bits of
+Counters are 32 bits and saturate at their maximum. ``COMMAND`` reads as 0.
+Commands other than ``CLEAR_FLAGS`` are ignored during a BIST run, and
+``BIST_START`` wins over ``CODEBOOK_VALID`` in one write. ``CLEAR_FLAGS`` clears
+``STATUS`` bits 1 and 2. ``CLEAR_FLAGS`` clears the sticky bits of
 ``STATUS``. ``CODEBOOK_VALID`` marks the codebook valid; reset and BIST mark it
 invalid. ``BEAM_DIR``, ``OUT_SHIFT`` and the codebook validity are taken at
 the start of each solve, and ``DIAG_LOAD`` at each initialization of the
@@ -413,7 +439,11 @@ factor.
 
 Reads of ``CODEBOOK`` return the SRAM contents. A write fills the staging
 buffer word of its antenna, and the write to antenna 7 commits the buffer to
-its direction.
+the direction of that write. The buffer has no reset, so software writes
+antennas 0 to 6 of a direction before antenna 7. The write to antenna 7
+completes only after the eight-word commit, so the bridge stays busy through
+it. A codebook write during BIST ends in error and leaves the buffer
+unchanged.
 
 Where requests meet
 -------------------
