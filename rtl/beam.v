@@ -55,14 +55,16 @@ module beam (
     // beat index
     reg  [1:0] beat_count;
     wire [1:0] beat_p1;
+    wire [1:0] next_count;
 
     assign beat_p1 = first_p1 ? 2'd0 : beat_count;
+    assign next_count = valid_p1 ? beat_p1 + 2'd1 : beat_count;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             beat_count <= 2'd0;
-        else if (valid_p1)
-            beat_count <= beat_p1 + 2'd1;
+        else
+            beat_count <= next_count;
     end
 
     // valid and beat pipeline
@@ -108,19 +110,33 @@ module beam (
     end
 
     // active bank
-    // The copy reads the shadow bank before a write on the same edge lands,
-    // so a load that coincides with the swap waits for the next swap.
-    reg [255:0] active_weights;
-    reg [4:0]   active_shift;
+    // the copy reads the shadow bank before a write on the same edge lands,
+    // so a load in the swap cycle waits for the next swap
+    reg  [255:0] active_weights;
+    reg  [4:0]   active_shift;
+    wire [255:0] next_weights;
+
+    assign next_weights = swap_p1 ? shadow_weights : active_weights;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             active_weights <= 256'd0;
             active_shift <= 5'd0;
-        end else if (swap_p1) begin
-            active_weights <= shadow_weights;
-            active_shift <= shadow_shift;
+        end else begin
+            active_weights <= next_weights;
+            if (swap_p1)
+                active_shift <= shadow_shift;
         end
+    end
+
+    // weight pair for the next beat
+    // the counted pair is picked a cycle early from the bank as it stands after
+    // the edge, to keep the four-way select out of the multiplier stage, and a
+    // first beat bypasses it with pair 0
+    reg [63:0] counted_pair;
+
+    always @(posedge clk) begin
+        counted_pair <= next_weights[64 * next_count +: 64];
     end
 
     // operand select
@@ -134,7 +150,7 @@ module beam (
     wire signed [11:0] odd_sample_i;
     wire signed [11:0] odd_sample_q;
 
-    assign weight_pair = active_weights[64 * beat_p1 +: 64];
+    assign weight_pair = first_p1 ? active_weights[63:0] : counted_pair;
     assign even_weight_i = weight_pair[15:0];
     assign even_weight_q = weight_pair[31:16];
     assign odd_weight_i = weight_pair[47:32];
@@ -183,40 +199,40 @@ module beam (
     end
 
     // p4 pair sum and accumulate
-    wire signed [31:0] pair_i;
-    wire signed [31:0] pair_q;
-    reg  signed [31:0] acc_i_p4;
-    reg  signed [31:0] acc_q_p4;
-    reg         [4:0]  shift_p4;
+    // the restart zeroes the running sum ahead of one three-input add, so the
+    // stage has a single carry chain
+    wire [31:0] base_i;
+    wire [31:0] base_q;
+    reg  [31:0] acc_i_p4;
+    reg  [31:0] acc_q_p4;
+    reg  [4:0]  shift_p4;
 
-    assign pair_i = {{3{even_real_p3[28]}}, even_real_p3} + {{3{odd_real_p3[28]}}, odd_real_p3};
-    assign pair_q = {{3{even_imag_p3[28]}}, even_imag_p3} + {{3{odd_imag_p3[28]}}, odd_imag_p3};
+    assign base_i = beat_p3 == 2'd0 ? 32'd0 : acc_i_p4;
+    assign base_q = beat_p3 == 2'd0 ? 32'd0 : acc_q_p4;
 
     always @(posedge clk) begin
         shift_p4 <= shift_p3;
     end
 
     always @(posedge clk) begin
-        if (valid_p3 && beat_p3 == 2'd0) begin
-            acc_i_p4 <= pair_i;
-            acc_q_p4 <= pair_q;
-        end else if (valid_p3) begin
-            acc_i_p4 <= acc_i_p4 + pair_i;
-            acc_q_p4 <= acc_q_p4 + pair_q;
+        if (valid_p3) begin
+            acc_i_p4 <= base_i + {{3{even_real_p3[28]}}, even_real_p3} + {{3{odd_real_p3[28]}}, odd_real_p3};
+            acc_q_p4 <= base_q + {{3{even_imag_p3[28]}}, even_imag_p3} + {{3{odd_imag_p3[28]}}, odd_imag_p3};
         end
     end
 
     // p5 round and saturate
-    // Shifting first and then adding bit s-1 of the accumulator gives the same
-    // result as adding half an output step before the shift, with no overflow.
+    // adding bit s-1 of the accumulator after the shift equals adding half a
+    // step before it, without overflow
+    // the clamp is decided on the shifted value beside a 16-bit increment,
+    // because only 32767 leaves the range by rounding up and -32769 rounded up
+    // gives the low clamp value anyway
     wire [31:0] shifted_i;
     wire [31:0] shifted_q;
     wire [31:0] extended_i;
     wire [31:0] extended_q;
     wire        round_i;
     wire        round_q;
-    wire [32:0] rounded_i;
-    wire [32:0] rounded_q;
     wire        above_i;
     wire        below_i;
     wire        above_q;
@@ -224,18 +240,16 @@ module beam (
     reg  [15:0] y_i_p5;
     reg  [15:0] y_q_p5;
 
-    assign shifted_i = acc_i_p4 >>> shift_p4;
-    assign shifted_q = acc_q_p4 >>> shift_p4;
+    assign shifted_i = $signed(acc_i_p4) >>> shift_p4;
+    assign shifted_q = $signed(acc_q_p4) >>> shift_p4;
     assign extended_i = {acc_i_p4[30:0], 1'b0};
     assign extended_q = {acc_q_p4[30:0], 1'b0};
     assign round_i = extended_i[shift_p4];
     assign round_q = extended_q[shift_p4];
-    assign rounded_i = {shifted_i[31], shifted_i} + {32'd0, round_i};
-    assign rounded_q = {shifted_q[31], shifted_q} + {32'd0, round_q};
-    assign above_i = !rounded_i[32] && (|rounded_i[31:15]);
-    assign below_i = rounded_i[32] && !(&rounded_i[31:15]);
-    assign above_q = !rounded_q[32] && (|rounded_q[31:15]);
-    assign below_q = rounded_q[32] && !(&rounded_q[31:15]);
+    assign above_i = !shifted_i[31] && ((|shifted_i[30:15]) || (round_i && (&shifted_i[14:0])));
+    assign below_i = shifted_i[31] && !(&shifted_i[30:15]);
+    assign above_q = !shifted_q[31] && ((|shifted_q[30:15]) || (round_q && (&shifted_q[14:0])));
+    assign below_q = shifted_q[31] && !(&shifted_q[30:15]);
 
     always @(posedge clk) begin
         if (above_i)
@@ -243,14 +257,14 @@ module beam (
         else if (below_i)
             y_i_p5 <= 16'h8000;
         else
-            y_i_p5 <= rounded_i[15:0];
+            y_i_p5 <= shifted_i[15:0] + {15'd0, round_i};
 
         if (above_q)
             y_q_p5 <= 16'h7fff;
         else if (below_q)
             y_q_p5 <= 16'h8000;
         else
-            y_q_p5 <= rounded_q[15:0];
+            y_q_p5 <= shifted_q[15:0] + {15'd0, round_q};
     end
 
     // p6 output registers

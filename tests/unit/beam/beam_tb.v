@@ -35,8 +35,8 @@ module beam_tb;
     always #5 clk = !clk;
 
     // options
-    // A nonzero model_fault plants a known error in the expected values,
-    // so the run must then report failures.
+    // a nonzero model_fault plants a known error in the expected values, and
+    // the run must then report failures
     integer seed;
     integer vectors;
     integer model_fault;
@@ -75,6 +75,9 @@ module beam_tb;
     integer swaps;
     integer swaps_with_load;
     integer resets;
+    integer short_vectors;
+    integer boundaries;
+    integer gapped_vectors;
 
     function [15:0] round_saturate;
         input signed [63:0] value;
@@ -85,6 +88,8 @@ module beam_tb;
             if (shift > 0 && model_fault != 2)
                 scaled = scaled + (64'sd1 <<< (shift - 1));
             scaled = scaled >>> shift;
+            if (scaled >= -32769 && scaled <= -32768 || scaled >= 32767 && scaled <= 32768)
+                boundaries = boundaries + 1;
             if (scaled > 32767) begin
                 round_saturate = 16'h7fff;
                 saturated_high = saturated_high + 1;
@@ -187,9 +192,9 @@ module beam_tb;
         end
     endtask
 
-    // One pin cycle, driven after a falling edge and captured at the next
-    // rising edge (edge_count + 1). The model follows the order of the edge
-    // that registers it into P1 and the one after.
+    // one pin cycle, driven after a falling edge and captured at the next
+    // rising edge (edge_count + 1), with the model in the order of that edge
+    // and the one after
     task cycle;
         input        valid;
         input        first;
@@ -303,14 +308,24 @@ module beam_tb;
         end
     endfunction
 
+    // a few vectors are cut short or have an idle cycle between beats, to
+    // exercise the restart on samp_first and the count of valid beats
     task random_vector;
         input first_load;
         integer beat;
+        integer beats;
         reg        load;
         reg  [3:0] addr;
         reg [47:0] data;
         begin
-            for (beat = 0; beat < 4; beat = beat + 1) begin
+            beats = random32(0) % 64 == 0 ? 1 + random32(0) % 3 : 4;
+            if (beats < 4)
+                short_vectors = short_vectors + 1;
+            for (beat = 0; beat < beats; beat = beat + 1) begin
+                if (beat > 0 && random32(0) % 64 == 0) begin
+                    gapped_vectors = gapped_vectors + 1;
+                    random_idle(1'b0);
+                end
                 data = {random_sample(0), random_sample(0), random_sample(0), random_sample(0)};
                 load = (beat == 0 && first_load) || random32(0) % 3 == 0;
                 addr = random32(0) % 16;
@@ -335,9 +350,47 @@ module beam_tb;
         end
     endtask
 
-    // A reset is asserted between edges in mid-vector, traffic continues on
-    // the pins while it is held, and a vector and a load start in the first
-    // cycle after it is released.
+    // directed vectors put the rounded result on and next to both clamp
+    // limits at shifts 0 to 2, using weights of 128 and 1 on antennas 0 and 1
+    // for an exact accumulator of 128a + b from the samples a and b of beat 0
+    task boundary_vectors;
+        integer shift;
+        integer center;
+        integer offset;
+        integer target;
+        integer a_i;
+        integer b_i;
+        integer a_q;
+        integer b_q;
+        integer addr;
+        begin
+            cycle(1'b0, 1'b0, 1'b0, 48'd0, 1'b1, 4'd0, 32'd128);
+            cycle(1'b0, 1'b0, 1'b0, 48'd0, 1'b1, 4'd1, 32'd1);
+            for (addr = 2; addr < 8; addr = addr + 1)
+                cycle(1'b0, 1'b0, 1'b0, 48'd0, 1'b1, addr, 32'd0);
+            for (shift = 0; shift < 3; shift = shift + 1) begin
+                cycle(1'b0, 1'b0, 1'b0, 48'd0, 1'b1, 4'd8, shift);
+                cycle(1'b0, 1'b0, 1'b1, 48'd0, 1'b0, 4'd0, 32'd0);
+                for (center = 0; center < 4; center = center + 1) begin
+                    for (offset = -(1 << shift); offset <= (1 << shift); offset = offset + 1) begin
+                        target = (center == 0 ? 32767 : center == 1 ? 32768 : center == 2 ? -32768 : -32769) * (1 << shift) + offset;
+                        a_i = target / 128;
+                        b_i = target - 128 * a_i;
+                        a_q = (-target - 1) / 128;
+                        b_q = -target - 1 - 128 * a_q;
+                        cycle(1'b1, 1'b1, 1'b0, {b_q[11:0], b_i[11:0], a_q[11:0], a_i[11:0]}, 1'b0, 4'd0, 32'd0);
+                        cycle(1'b1, 1'b0, 1'b0, 48'd0, 1'b0, 4'd0, 32'd0);
+                        cycle(1'b1, 1'b0, 1'b0, 48'd0, 1'b0, 4'd0, 32'd0);
+                        cycle(1'b1, 1'b0, 1'b0, 48'd0, 1'b0, 4'd0, 32'd0);
+                        cycle(1'b0, 1'b0, 1'b0, 48'd0, 1'b0, 4'd0, 32'd0);
+                    end
+                end
+            end
+        end
+    endtask
+
+    // a reset is asserted between edges in mid-vector and held with traffic
+    // on the pins, then a vector and a load start in the first cycle after it
     task reset_in_traffic;
         integer count;
         begin
@@ -384,6 +437,9 @@ module beam_tb;
         swaps = 0;
         swaps_with_load = 0;
         resets = 0;
+        short_vectors = 0;
+        boundaries = 0;
+        gapped_vectors = 0;
         head = 0;
         tail = 0;
 
@@ -398,6 +454,8 @@ module beam_tb;
         wload_data = 32'd0;
         repeat (3) @(negedge clk);
         rst_n = 1'b1;
+
+        boundary_vectors;
 
         for (vector = 0; vector < vectors; vector = vector + 1) begin
             if (vector == vectors / 2) begin
@@ -416,9 +474,9 @@ module beam_tb;
             failed = failed + tail - head;
         end
 
-        $display("coverage: %0d saturated high, %0d saturated low, %0d unsaturated, %0d at shift 0, %0d swaps, %0d with a load in the swap cycle, %0d resets",
-                 saturated_high, saturated_low, unsaturated, shift_zero, swaps, swaps_with_load, resets);
-        if (saturated_high == 0 || saturated_low == 0 || unsaturated == 0 || shift_zero == 0 || swaps_with_load == 0 || resets == 0) begin
+        $display("coverage: %0d saturated high, %0d saturated low, %0d unsaturated, %0d at shift 0, %0d swaps, %0d with a load in the swap cycle, %0d resets, %0d short vectors, %0d gaps, %0d at a clamp limit",
+                 saturated_high, saturated_low, unsaturated, shift_zero, swaps, swaps_with_load, resets, short_vectors, gapped_vectors, boundaries);
+        if (saturated_high == 0 || saturated_low == 0 || unsaturated == 0 || shift_zero == 0 || swaps_with_load == 0 || resets == 0 || short_vectors == 0 || gapped_vectors == 0 || boundaries == 0) begin
             $display("FAIL: coverage hole");
             failed = failed + 1;
         end

@@ -17,15 +17,15 @@ failures() {
 }
 
 vvp -n "$out/beam_tb.vvp" +seed="$seed" +vectors="$vectors" > "$out/beam_tb.log"
-grep -E '^(coverage|[0-9]+ passed)' "$out/beam_tb.log"
+grep -E '^(coverage|[0-9]+ passed)' "$out/beam_tb.log" || true
 failed=$(failures "$out/beam_tb.log")
 if [ "$failed" != 0 ]; then
     echo "unit_beam: FAIL"
     exit 1
 fi
 
-# Each planted fault in the expected values must be reported, to show that
-# the comparison, the latency check and the swap timing check can fail.
+# every fault planted in the expected values must be reported, to show that
+# the data, latency and swap checks can fail
 for fault in 1 2 3 4; do
     vvp -n "$out/beam_tb.vvp" +seed="$seed" +vectors=400 +model_fault=$fault > "$out/model_fault_$fault.log"
     failed=$(failures "$out/model_fault_$fault.log")
