@@ -2,6 +2,7 @@ module ring_bridge (
     input             ring_clk,
     input             ring_rst_n,
     input             rst_n_async,
+    input             test_mode,
 
     input      [15:0] brq_data,
     input             brq_load_addr,
@@ -33,6 +34,7 @@ module ring_bridge (
     reset_sync u_core_reset_sync (
         .clk(ring_clk),
         .rst_n_in(rst_n_async),
+        .test_mode(test_mode),
         .rst_n_out(core_rst_n_ring)
     );
 

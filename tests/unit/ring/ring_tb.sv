@@ -31,12 +31,14 @@ module ring_tb;
     reset_sync u_ring_reset (
         .clk(ring_clk),
         .rst_n_in(ring_rst_pin),
+        .test_mode(1'b0),
         .rst_n_out(ring_rst_n)
     );
 
     reset_sync u_core_reset (
         .clk(clk),
         .rst_n_in(rst_pin),
+        .test_mode(1'b0),
         .rst_n_out(rst_n)
     );
 
@@ -90,6 +92,7 @@ module ring_tb;
         .ring_clk(ring_clk),
         .ring_rst_n(ring_rst_n),
         .rst_n_async(rst_pin),
+        .test_mode(1'b0),
         .brq_data(brq_data),
         .brq_load_addr(brq_load_addr),
         .brq_load_high(brq_load_high),
