@@ -140,6 +140,11 @@ shadow write in the same cycle as the copy lands after the copy.
    * - P6
      - output registers at the north pins
 
+The shift of the active bank at beat 3 applies to the whole vector, the same
+bank that weighted it. Beat 0 is the beat with ``samp_first``; a vector cut
+short gives no output, and a fifth valid beat without ``samp_first`` restarts
+the sum as beat 0. ``beam_data`` resets to 0.
+
 The beam sample is ``y = sum over a of w[a] x[a]`` with no conjugation (the
 solver sends the conjugate of the MVDR weight). Products and sums are exact in
 32 bits. After beat 3, I and Q are each rounded and saturated:
@@ -168,6 +173,13 @@ offered vector is accepted only when the QR array can take it and no clear,
 rebuild or BIST run is active. Otherwise it is dropped and ``DROP_COUNT``
 increments.
 
+The array can take a vector when its ``snap_ready`` is high in the cycle
+beat 3 reaches T1 and the window sequence of the previous snapshot has ended.
+There is one vector register and no queue, so of two vectors offered 5 cycles
+apart the second is dropped. The decimation counter counts every vector of a
+guard or pilot symbol, whether or not acceptance is enabled, and a lowered
+``SNAP_DECIM`` takes effect at once.
+
 An accepted vector is 192 bits, ``V = {q[7], i[7], ..., q[0], i[0]}`` (24 bits
 an antenna). It is stored in slot ``w`` of the window as two 32-bit words in
 each of the three window SRAMs: SRAM k, half h (address ``{w, h}``) holds
@@ -175,7 +187,7 @@ each of the three window SRAMs: SRAM k, half h (address ``{w, h}``) holds
 oldest vector is read from the same slot. The pair enters the QR array as one
 snapshot: an update with the new vector, then a downdate with the oldest.
 Until the window has filled once (``w`` has wrapped), there is no oldest
-vector and the snapshot is an update only.
+vector, only the two writes are made, and the snapshot is an update only.
 
 The slot pointer and the fill flag are cleared by a core reset, a window clear
 (ring command) and the end of a BIST run. ``WRITTEN`` counts the slots written
@@ -255,13 +267,18 @@ Rebuild
 
 Rounding errors that enter through an update are not removed by the matching
 downdate. The factor is therefore rebuilt every ``REBUILD_PERIOD`` accepted
-snapshots (0 disables the count) and after a clamp. A rebuild starts at the
+snapshots since its last initialization (0 disables the count) and after a
+clamp. A rebuild starts at the
 next strobe of an uplink data symbol (``slot_type`` 2). It stops acceptance,
 drains the array, reinitializes the factor and replays as updates only the
 slots written since the last window clear, reset or BIST run, oldest first.
 The slot pointer, the fill flag and ``WRITTEN`` are kept. Vectors offered
-meanwhile are dropped and counted, and the solver keeps its last copy. A
-window clear, a core reset or a BIST run cancels a pending rebuild.
+meanwhile are dropped and counted, and the solver keeps its last copy. A window clear, a core reset or a BIST run cancels a pending rebuild, and a
+window clear or BIST start stops a running replay after the snapshot in
+flight. A rebuild request (command, clamp or count) is taken only in normal
+operation and ignored during a clear, a rebuild or BIST. A window clear during
+a rebuild's drain merges into it and ends as a window clear with no replay. A
+rebuild with ``WRITTEN`` at 0 ends at its factor clear.
 
 Drained clear
 ~~~~~~~~~~~~~
@@ -298,9 +315,14 @@ so that they fit Q1.15, and the partition's output shift becomes
 the weight-load bus into each partition's shadow bank, the shift last. A beam
 is complete when its nine words are written.
 
-At the next strobe, if all four shadow banks are complete, the swap marker is
-sent on the idle cycle of that strobe and the complete flags clear. Otherwise
-the active banks stay and ``SWAP_MISS_COUNT`` increments. A strobe without
+A swap is due from a solve request until its marker is sent. At the next
+strobe, if all four shadow banks are complete, the swap marker is sent on the
+idle cycle of that strobe and the complete flags clear. If a swap is due and a
+bank is incomplete, the active banks stay and ``SWAP_MISS_COUNT`` increments.
+A strobe with no swap due is not a miss. The marker decision sees the
+complete flags one cycle late, so the marker always trails the last weight
+word. A strobe that reaches T1 during BIST gives no marker, no request and no
+miss. A strobe without
 samples still sends a due marker, and the partitions swap on it.
 
 Arithmetic
@@ -500,12 +522,14 @@ The ``clk`` root sits in the spine above the channel between ``u_beam1`` and
 stand beside the root: one for each partition, one for the QR array and one
 for the solver. Each enable comes from a register placed beside its gate.
 
-A partition gate opens on a valid beat or a swap marker at T1, or a pending
-weight load, one edge before P1 needs the clock. It closes only after
+A partition gate opens on a valid beat, a swap marker or a weight word at
+T1, or a pending weight load, one edge before P1 needs the clock. It closes only after
 ``samp_valid`` has been low at T1 for 12 cycles and no weight load is pending,
 so the pipeline always drains. The QR gate closes only when the array is
-empty, nothing is offered, and no clear or rebuild is pending. The solver gate
-closes when no solve or weight load is pending. Start events for a gated block
+empty, nothing is offered, and no clear or rebuild is pending. The QR gate also opens for the solver's copy request and while an offered
+vector arrives. The solver gate closes when no solve or weight load is
+pending, and it opens one cycle ahead of every pulse into the solver (solve
+request, abort, swap sent) and stays open the cycle after. Start events for a gated block
 are held as levels until it takes them. In a downlink slot with the ring
 running all six gates are closed. The test enable of every gate is
 ``test_mode``, so every register is clocked in scan.
@@ -513,7 +537,9 @@ running all six gates are closed. The test enable of every gate is
 Test
 ----
 
-Full scan covers the partitions and the top. Chains are built by clock domain
+Full scan covers the partitions and the top. In test mode each reset
+synchronizer passes its pin's reset straight through, so shifting never
+resets the design. Chains are built by clock domain
 and never exceed 600 flops, with 550 as the planning limit. Each partition has
 six chains on ``scan_in[5:0]`` and ``scan_out[5:0]`` at its north edge. The top
 has eight ``clk`` chains and one ``ring_clk`` chain on ``scan_in[32:0]`` and
