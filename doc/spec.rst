@@ -477,9 +477,9 @@ collar (``sram_collar``) placed at its pins. The collar holds the input
 multiplexers between function and BIST and the registers that capture read
 data at the first rising edge after the read. The macros give read data after
 the falling edge of their clock, so only the test-mode multiplexer may stand
-before the capture register. In test mode the capture registers take the XOR
-of the macro's address, data and control inputs, so the logic around each
-SRAM is observable in scan, and both ports are deselected.
+before the capture register. In test mode the capture registers take the XOR of the macro's address, data and control inputs, so the logic around each SRAM is observable in scan, and both ports are deselected. The port-0 register then takes ``din0 ^ {we0, en0, 0, addr0}`` and the port-1 register ``{en1, 0, addr1}``, with the enables taken before the deselect.
+
+The top instantiates the five collars as ``u_window0`` to ``u_window2``, ``u_codebook`` and ``u_weights``, and each collar holds its wrapper and macro (``u_sram/u_macro``). Each port has one capture register, without enable or reset, so the data of an access enabled in cycle c is valid in cycle c + 2 only. The BIST select in the collar (``bist_sel``) is a register, one cycle behind the controller's select.
 
 The macros have a typical Liberty view only. Their timing at ss and ff rests on
 that view with a 10% derate and is an estimate. Standard cells slow down about
@@ -502,9 +502,8 @@ A run is March C- (10N) on port 0, ``{up(w0); up(r0,w1); up(r1,w0);
 down(r0,w1); down(r1,w0); up(r0)}`` with all-zero and all-one words, then a
 read-port pass (6N) that writes through port 0 and reads through port 1:
 ``{up(w 0x55555555); up(r1 0x55555555); up(w 0xAAAAAAAA); up(r1 0xAAAAAAAA);
-down(w address); down(r1 address)}``, where the address pattern is the word
-address replicated. The 512-word macros take 16 x 512 = 8,192 operations; the
-256-word ones finish earlier and wait. A run is started from the ring and ends
+down(w address); down(r1 address)}``, where bit i of the address pattern is bit i mod 9 (or mod 8) of the word
+address. The 512-word macros take 16 x 512 = 8,192 operations; the 256-word ones finish earlier and wait. BIST is busy for 16N + 3 = 8,195 cycles. The select is high from the first busy cycle through the last operation, the collars release one cycle later and busy falls one cycle after that, so a function access in the first cycle with busy low reaches the macro. A run is started from the ring and ends
 with a pass/fail bit for each port of each macro and a done bit.
 
 At the start of a run the codebook is marked invalid, snapshot acceptance
