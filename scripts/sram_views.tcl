@@ -1,11 +1,10 @@
 #!/usr/bin/env tclsh
-# Writes the run-time copies of the SRAM views that the flow reads:
-#   tclsh scripts/sram_views.tcl OUTDIR
-# The Liberty copy drops the macros' 0.04 ns pin transition limit, which no
-# standard cell meets and which stops repair_design at the slow corner. The
-# SDC sets the limit the flow works to instead. The LEF copy gives each input
-# pin a gate area, so that the router's antenna repair sees the nets into the
-# macro.
+# Run-time copies of the SRAM views: tclsh scripts/sram_views.tcl OUTDIR
+#
+# The Liberty copy drops the 0.04 ns transition limit on the address and
+# mask pins, which no standard cell meets and which stops repair_design at
+# the slow corner; the SDC sets the limit instead. The LEF copy gives every
+# input pin a gate area, so that antenna repair sees the nets into the macro.
 
 set out_dir [lindex $argv 0]
 if {$out_dir eq ""} {

@@ -1,0 +1,26 @@
+SHELL := /bin/bash
+PYTHON ?= python3
+SIGNOFF ?= signoff
+export TMPDIR ?= /tmp
+
+.PHONY: all cases unit bench bench-beam early ci signoff clean
+
+all: cases
+
+include tests/cases.mk
+include flow/flow.mk
+
+# unit checks of each RTL block
+unit:
+	@set -e; for script in tests/unit/*/run.sh; do echo "== $$script"; bash $$script; done
+
+# testbench on RTL, both levels
+bench: cases
+	$(SIGNOFF) run signoff/combiner.toml --only lock,design,bench --out build/signoff/combiner.bench
+	$(SIGNOFF) run signoff/beam.toml --only lock,design,bench --out build/signoff/beam.bench
+
+ci:
+	bash scripts/ci.sh
+
+clean:
+	rm -rf build/*

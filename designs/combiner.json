@@ -1,0 +1,80 @@
+{
+  "top": "combiner",
+  "files": [
+    "rtl/beam.v",
+    "rtl/beam_out.v",
+    "rtl/capture.v",
+    "rtl/clock_gate.v",
+    "rtl/combiner.v",
+    "rtl/csa_multiplier.v",
+    "rtl/csa_reduce.v",
+    "rtl/fp_add.v",
+    "rtl/fp_from_int.v",
+    "rtl/fp_mul.v",
+    "rtl/fp_to_fixed.v",
+    "rtl/inv_sqrt.v",
+    "rtl/mbist.v",
+    "rtl/mem_arbiter.v",
+    "rtl/prefix_adder.v",
+    "rtl/qr_array.v",
+    "rtl/qr_schedule.v",
+    "rtl/reg_file.v",
+    "rtl/reset_sync.v",
+    "rtl/ring_bridge.v",
+    "rtl/ring_node.v",
+    "rtl/rot_cell.v",
+    "rtl/snapshot.v",
+    "rtl/solver.v",
+    "rtl/solver_seq.v",
+    "rtl/sram_256x32.v",
+    "rtl/sram_512x32.v",
+    "rtl/sram_collar.v",
+    "rtl/sync_bit.v",
+    "rtl/timing.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 13.02,
+      "target_ns": 13.02
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 50.0,
+      "target_ns": 50.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": null,
+  "spec": null,
+  "model": null,
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8",
+    "sky130_sram_1kbyte_1rw1r_32x256_8",
+    "beam"
+  ],
+  "platform": "sky130hd",
+  "flow": {
+    "config": "flow/combiner/config.mk",
+    "sdc": [
+      "constraints/combiner_func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,2 @@
+# mux-scan flops in place of every register
+scan_replace

@@ -1,0 +1,113 @@
+include = "signoff/combiner.limits.toml"
+design = "designs/combiner.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/combiner_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/combiner_shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/combiner_bist.sdc"]
+
+# SRAMs: the kit's views, with the run-time LEF copies that give each input
+# pin a gate area for antenna repair
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/views/sram/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/views/sram/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+
+# the hardened partition, by its abstract and one timing view for each corner
+[[macro]]
+name = "beam"
+lef = "build/flow_beam/abstract/beam.lef"
+gds = "build/flow_beam/results/sky130hd/beam/base/6_final.gds"
+lib = { slow = "build/flow_beam/abstract/beam_slow.lib", typical = "build/flow_beam/abstract/beam_typical.lib", fast = "build/flow_beam/abstract/beam_fast.lib" }
+
+# port budgets beyond the specification's: scan ports in every mode, and
+# the functional ports in shift
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func", "bist"]
+input_ns = [0.0, 3.26]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func", "bist"]
+output_ns = [0.0, 3.26]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["samp_*"]
+modes = ["shift"]
+input_ns = [0.0, 5.9]
+
+[[timing.port]]
+name = ["beam_*"]
+modes = ["shift"]
+output_ns = [0.0, 5.2]
+
+[[timing.port]]
+name = ["sym_strobe", "slot_type*"]
+modes = ["shift"]
+input_ns = [0.0, 5.2]
+
+[[timing.port]]
+name = ["ring_in_*"]
+modes = ["shift"]
+input_ns = [0.0, 25.0]
+
+[[timing.port]]
+name = ["ring_out_*"]
+modes = ["shift"]
+output_ns = [0.0, 25.0]
+
+[[timing.macro_pin]]
+name = ["*/u_macro/addr0*", "*/u_macro/addr1*", "*/u_macro/wmask0*"]
+reason = "the SRAM views limit these pins to 0.04 ns, which no standard cell meets; they are held to the SDC's design-wide 1.0 ns"
+
+# Scan ports stand in the RTL; the flow swaps in scan flops and stitches
+# the top's own chains.
+[[inserted]]
+ports = ["scan_in*", "scan_out*"]
+hold = { scan_en = 0, test_mode = 0 }
+stage = "layout"
+reason = "scan flops are swapped in after floorplanning and the top's chains are stitched after global placement"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "in scan, test_mode bypasses the reset synchronisers and the pins reset the registers directly"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func", "bist"]
+reason = "asserted asynchronously, released through reset_sync in its own domain"
+
+# The grid is fed at both ends of each met5 strap, on the west and east die
+# edges. Written by flow/combiner/power_sources.tcl from the floorplan.
+[power]
+sources.VDD = [["met5", 1.0, 1381.76], ["met5", 2839.0, 1381.76], ["met5", 1.0, 1354.56], ["met5", 2839.0, 1354.56], ["met5", 1.0, 1327.36], ["met5", 2839.0, 1327.36], ["met5", 1.0, 1300.16], ["met5", 2839.0, 1300.16], ["met5", 1.0, 1272.96], ["met5", 2839.0, 1272.96], ["met5", 1.0, 1245.76], ["met5", 2839.0, 1245.76], ["met5", 1.0, 1218.56], ["met5", 2839.0, 1218.56], ["met5", 1.0, 1191.36], ["met5", 2839.0, 1191.36], ["met5", 1.0, 1164.16], ["met5", 2839.0, 1164.16], ["met5", 1.0, 1136.96], ["met5", 2839.0, 1136.96], ["met5", 1.0, 1109.76], ["met5", 2839.0, 1109.76], ["met5", 1.0, 1082.56], ["met5", 2839.0, 1082.56], ["met5", 1.0, 1055.36], ["met5", 2839.0, 1055.36], ["met5", 1.0, 1028.16], ["met5", 2839.0, 1028.16], ["met5", 1.0, 1000.96], ["met5", 2839.0, 1000.96], ["met5", 1.0, 973.76], ["met5", 2839.0, 973.76], ["met5", 1.0, 946.56], ["met5", 2839.0, 946.56], ["met5", 1.0, 919.36], ["met5", 2839.0, 919.36], ["met5", 1.0, 892.16], ["met5", 2839.0, 892.16], ["met5", 1.0, 864.96], ["met5", 2839.0, 864.96], ["met5", 1.0, 837.76], ["met5", 2839.0, 837.76], ["met5", 1.0, 810.56], ["met5", 2839.0, 810.56], ["met5", 1.0, 783.36], ["met5", 2839.0, 783.36], ["met5", 1.0, 756.16], ["met5", 2839.0, 756.16], ["met5", 1.0, 728.96], ["met5", 2839.0, 728.96], ["met5", 1.0, 701.76], ["met5", 2839.0, 701.76], ["met5", 1.0, 674.56], ["met5", 2839.0, 674.56], ["met5", 1.0, 647.36], ["met5", 2839.0, 647.36], ["met5", 1.0, 620.16], ["met5", 2839.0, 620.16], ["met5", 1.0, 592.96], ["met5", 2839.0, 592.96], ["met5", 1.0, 565.76], ["met5", 2839.0, 565.76], ["met5", 1.0, 538.56], ["met5", 2839.0, 538.56], ["met5", 1.0, 511.36], ["met5", 2839.0, 511.36], ["met5", 1.0, 484.16], ["met5", 2839.0, 484.16], ["met5", 1.0, 456.96], ["met5", 2839.0, 456.96], ["met5", 1.0, 429.76], ["met5", 2839.0, 429.76], ["met5", 1.0, 402.56], ["met5", 2839.0, 402.56], ["met5", 1.0, 375.36], ["met5", 2839.0, 375.36], ["met5", 1.0, 348.16], ["met5", 2839.0, 348.16], ["met5", 1.0, 320.96], ["met5", 2839.0, 320.96], ["met5", 1.0, 293.76], ["met5", 2839.0, 293.76], ["met5", 1.0, 266.56], ["met5", 2839.0, 266.56], ["met5", 1.0, 239.36], ["met5", 2839.0, 239.36], ["met5", 1.0, 212.16], ["met5", 2839.0, 212.16], ["met5", 1.0, 184.96], ["met5", 2839.0, 184.96], ["met5", 1.0, 157.76], ["met5", 2839.0, 157.76], ["met5", 1.0, 130.56], ["met5", 2839.0, 130.56], ["met5", 1.0, 103.36], ["met5", 2839.0, 103.36], ["met5", 1.0, 76.16], ["met5", 2839.0, 76.16], ["met5", 1.0, 48.96], ["met5", 2839.0, 48.96]]
+sources.VSS = [["met5", 1.0, 1395.36], ["met5", 2839.0, 1395.36], ["met5", 1.0, 1368.16], ["met5", 2839.0, 1368.16], ["met5", 1.0, 1340.96], ["met5", 2839.0, 1340.96], ["met5", 1.0, 1313.76], ["met5", 2839.0, 1313.76], ["met5", 1.0, 1286.56], ["met5", 2839.0, 1286.56], ["met5", 1.0, 1259.36], ["met5", 2839.0, 1259.36], ["met5", 1.0, 1232.16], ["met5", 2839.0, 1232.16], ["met5", 1.0, 1204.96], ["met5", 2839.0, 1204.96], ["met5", 1.0, 1177.76], ["met5", 2839.0, 1177.76], ["met5", 1.0, 1150.56], ["met5", 2839.0, 1150.56], ["met5", 1.0, 1123.36], ["met5", 2839.0, 1123.36], ["met5", 1.0, 1096.16], ["met5", 2839.0, 1096.16], ["met5", 1.0, 1068.96], ["met5", 2839.0, 1068.96], ["met5", 1.0, 1041.76], ["met5", 2839.0, 1041.76], ["met5", 1.0, 1014.56], ["met5", 2839.0, 1014.56], ["met5", 1.0, 987.36], ["met5", 2839.0, 987.36], ["met5", 1.0, 960.16], ["met5", 2839.0, 960.16], ["met5", 1.0, 932.96], ["met5", 2839.0, 932.96], ["met5", 1.0, 905.76], ["met5", 2839.0, 905.76], ["met5", 1.0, 878.56], ["met5", 2839.0, 878.56], ["met5", 1.0, 851.36], ["met5", 2839.0, 851.36], ["met5", 1.0, 824.16], ["met5", 2839.0, 824.16], ["met5", 1.0, 796.96], ["met5", 2839.0, 796.96], ["met5", 1.0, 769.76], ["met5", 2839.0, 769.76], ["met5", 1.0, 742.56], ["met5", 2839.0, 742.56], ["met5", 1.0, 715.36], ["met5", 2839.0, 715.36], ["met5", 1.0, 688.16], ["met5", 2839.0, 688.16], ["met5", 1.0, 660.96], ["met5", 2839.0, 660.96], ["met5", 1.0, 633.76], ["met5", 2839.0, 633.76], ["met5", 1.0, 606.56], ["met5", 2839.0, 606.56], ["met5", 1.0, 579.36], ["met5", 2839.0, 579.36], ["met5", 1.0, 552.16], ["met5", 2839.0, 552.16], ["met5", 1.0, 524.96], ["met5", 2839.0, 524.96], ["met5", 1.0, 497.76], ["met5", 2839.0, 497.76], ["met5", 1.0, 470.56], ["met5", 2839.0, 470.56], ["met5", 1.0, 443.36], ["met5", 2839.0, 443.36], ["met5", 1.0, 416.16], ["met5", 2839.0, 416.16], ["met5", 1.0, 388.96], ["met5", 2839.0, 388.96], ["met5", 1.0, 361.76], ["met5", 2839.0, 361.76], ["met5", 1.0, 334.56], ["met5", 2839.0, 334.56], ["met5", 1.0, 307.36], ["met5", 2839.0, 307.36], ["met5", 1.0, 280.16], ["met5", 2839.0, 280.16], ["met5", 1.0, 252.96], ["met5", 2839.0, 252.96], ["met5", 1.0, 225.76], ["met5", 2839.0, 225.76], ["met5", 1.0, 198.56], ["met5", 2839.0, 198.56], ["met5", 1.0, 171.36], ["met5", 2839.0, 171.36], ["met5", 1.0, 144.16], ["met5", 2839.0, 144.16], ["met5", 1.0, 116.96], ["met5", 2839.0, 116.96], ["met5", 1.0, 89.76], ["met5", 2839.0, 89.76], ["met5", 1.0, 62.56], ["met5", 2839.0, 62.56], ["met5", 1.0, 35.36], ["met5", 2839.0, 35.36]]
+
+[files]
+synth = "build/flow_combiner/results/sky130hd/combiner/base/1_2_yosys.v"
+odb = "build/flow_combiner/results/sky130hd/combiner/base/6_final.odb"
+gds = "build/flow_combiner/results/sky130hd/combiner/base/6_final.gds"
