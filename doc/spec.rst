@@ -30,18 +30,23 @@ Levels and sizes
      - module
      - instances
      - planned standard cells
-   * - partition
+      * - partition
      - ``beam``
      - ``u_beam0`` to ``u_beam3``
-     - 14,000 each
+     - 12,000 each
    * - top
      - ``combiner``
      - top
-     - 18,000 of its own
+     - 70,000 of its own
 
-The planned sizes are estimates. The sizing parameter ``ROT_CELLS`` (2 to 6)
-sets the number of rotation cells in the QR array. It is fixed at the first
-synthesis, and the counts of that synthesis are recorded in the runs table.
+The sizing parameter ``ROT_CELLS`` (2 to 6) sets the number of rotation cells
+in the QR array. It was fixed at 2 at the first synthesis, the value that
+brings the top nearest its size in the plan, 18,000 cells. The top is about
+3.9 times that, because the vector buffers between the rows, the factor copy
+for the solver, the solver's vector store and the floating-point units were
+not in the plan's estimate, so the planned sizes above are those of the
+first synthesis (Yosys and ABC at the typical corner). The counts are recorded
+with the runs.
 
 Clocks, resets and modes
 ------------------------
@@ -540,10 +545,10 @@ Full scan covers the partitions and the top. In test mode each reset
 synchronizer passes its pin's reset straight through, so shifting never
 resets the design. Chains are built by clock domain
 and never exceed 600 flops, with 550 as the planning limit. Each partition has
-six chains on ``scan_in[5:0]`` and ``scan_out[5:0]`` at its north edge. The top
-has eight ``clk`` chains and one ``ring_clk`` chain on ``scan_in[32:0]`` and
-``scan_out[32:0]``; the remaining bits pass the partitions' chains through
-the top. No chain ends on the first stage of a synchronizer.
+six chains on ``scan_in[5:0]`` and ``scan_out[5:0]`` at its north edge. The top's scan ports are 50 bits wide, fixed at the first synthesis from its
+flop count of about 13,700 on ``clk``: bits 0 to 23 pass the partitions'
+chains through the top, bits 24 to 48 are 25 ``clk`` chains and bit 49 is the
+``ring_clk`` chain. No chain ends on the first stage of a synchronizer.
 
 Budgets
 -------
@@ -586,5 +591,24 @@ SRAM stands in the south-east corner, in MX so that port 0 faces the spine,
 lifted off the core edge for its port-1 collar strip. The spine between the
 partition row and the SRAM row carries the broadcast registers over each
 partition's pins, the clock root and gates, and the top logic. Partitions use
-met1 to met4 and the top met1 to met5. The partition outline is fixed at RTL
-freeze from 50% utilization, and the die follows.
+met1 to met4 and the top met1 to met5. The partition outline is fixed at RTL freeze from 50% utilization, and the die follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size
+     - derivation
+   * - partition
+     - 500 x 617.44 um
+     - 149,034 um2 of synthesized cells at 50% in a core 500 um wide, 223
+       rows of 2.72 um
+   * - die
+     - 3,100 x 1,550 um, core margin 20 um
+     - the partition row (4 x 500 um and three 30 um channels from core x =
+       20 um) and the weights SRAM east of it; the north SRAM row (2,709 um);
+       the top's 0.76e6 um2 of cells with scan, buffers and the tree at about
+       half of the free core of 2.15e6 um2, in the 2:1 shape
+
+The plan's die of 2,840 x 1,420 um held only 1.39e6 um2 of free core, and the
+first top synthesis (1.30e6 um2 of cells) did not fit in it.
