@@ -1,0 +1,8 @@
+# Stimulus and expected values of the combiner testbench, written by the
+# reference model for the ROT_CELLS of the top. The files are committed;
+# rerun after a change of the model or of ROT_CELLS.
+ROT_CELLS ?= $(shell sed -n 's/^ *localparam ROT_CELLS *= *\([0-9]*\);.*/\1/p' rtl/combiner.v)
+
+.PHONY: cases
+cases:
+	$(PYTHON) model/gen_cases.py --rot-cells $(ROT_CELLS)
