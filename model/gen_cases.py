@@ -236,6 +236,7 @@ class Model:
         self.solve_count = 0
         self.last_copy = []
         self.rebuild_settling = None
+        self.rebuild_tail = False
         self.bist_active = False
         self.untracked = False
         self.clear_window()
@@ -299,10 +300,14 @@ class Model:
             order = list(range(self.pointer))
         self.factor = Factor(self.diag_load)
         self.seq = 0
+        self.previous = None
         for slot in order:
+            self.previous = (self.seq, copy.deepcopy(self.factor))
             self.factor.apply(self.slots[slot], None)
             self.seq += 1
-        self.previous = None
+        # the last replay may still be on its way into row 1 when the
+        # rebuild reports its end, so the next solve may copy without it
+        self.rebuild_tail = self.previous is not None
         self.since_init = 0
         self.rebuild_pending = False
         self.last_offer = None
@@ -323,8 +328,9 @@ class Model:
         latency = REQUIRED_INTERVAL[self.rot_cells] + 48
         result = [(self.seq, self.factor)]
         recent = self.last_offer is not None and self.time - self.last_offer < latency
-        if recent and self.previous is not None:
+        if (recent or self.rebuild_tail) and self.previous is not None:
             result.insert(0, self.previous)
+        self.rebuild_tail = False
         return result
 
     def solve_rows(self, label, candidates, books=None):

@@ -116,12 +116,14 @@ module timing (
             quiet_count <= quiet_next;
     end
 
+    // Every gate is open during reset, so the gated registers see the reset
+    // with a running clock and leave it together with the rest.
     // One register per gate, each placed beside its own gate, so the four
     // equal registers must survive synthesis.
     (* keep *)
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
-            en_beam[0] <= 1'b0;
+            en_beam[0] <= 1'b1;
         else
             en_beam[0] <= quiet_next != DRAIN_CYCLES;
     end
@@ -129,7 +131,7 @@ module timing (
     (* keep *)
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
-            en_beam[1] <= 1'b0;
+            en_beam[1] <= 1'b1;
         else
             en_beam[1] <= quiet_next != DRAIN_CYCLES;
     end
@@ -137,7 +139,7 @@ module timing (
     (* keep *)
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
-            en_beam[2] <= 1'b0;
+            en_beam[2] <= 1'b1;
         else
             en_beam[2] <= quiet_next != DRAIN_CYCLES;
     end
@@ -145,7 +147,7 @@ module timing (
     (* keep *)
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
-            en_beam[3] <= 1'b0;
+            en_beam[3] <= 1'b1;
         else
             en_beam[3] <= quiet_next != DRAIN_CYCLES;
     end
@@ -156,8 +158,8 @@ module timing (
     // up for the cycle after the pulse while the block raises its busy.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            en_qr <= 1'b0;
-            en_solver <= 1'b0;
+            en_qr <= 1'b1;
+            en_solver <= 1'b1;
         end else begin
             en_qr <= qr_busy || solver_busy || solve_req;
             en_solver <= solver_busy || wl_pending || (|wl_valid) || solve_start || t1_swap || bist_rise || solve_req || swap_sent || solver_abort;

@@ -2109,6 +2109,11 @@ module combiner_tb;
     integer watchdog_cycles;
 
     initial begin
+        // both resets fall after time 0, so every asynchronous reset sees an edge
+        // even in a gated domain whose clock does not run during the reset
+        rst_n = 1'b1;
+        ring_rst_n = 1'b1;
+        #1;
         rst_n = 1'b0;
         ring_rst_n = 1'b0;
         samp_valid = 1'b0;

@@ -680,13 +680,15 @@ module glue_a_tb;
 
     // The monitor samples 1 ns after the negedge, once the driver has set
     // the inputs of the cycle, because t1_swap depends on bist_busy directly.
+    reg reset_last = 1'b1;
+
     always @(negedge clk) begin
         #1;
         k = $time / 10;
 
         // samples ignored in reset
         if (!rst_n)
-            assertion(0, !t1_valid && en_beam == 4'd0 && !snap_valid, "activity during reset");
+            assertion(0, !t1_valid && en_beam == 4'hf && !snap_valid, "activity during reset");
 
         // symbol events two cycles after the port strobe
         index = (k - 2) % 64;
@@ -725,7 +727,8 @@ module glue_a_tb;
 
         // partition gates
         drain_limit = plant == 1 ? 11 : 12;
-        expect_enable = k - last_activity >= 1 && k - last_activity <= drain_limit;
+        expect_enable = !rst_n || reset_last || k - last_activity >= 1 && k - last_activity <= drain_limit;
+        reset_last = !rst_n;
         if (en_beam !== {4{expect_enable}})
             check(1'b0, "partition gate enable");
         else if (expect_enable != previous_enable)
