@@ -57,9 +57,36 @@
       "sync": false
     }
   ],
-  "bench": null,
-  "spec": null,
-  "model": null,
+  "bench": {
+    "top": "combiner_tb",
+    "files": [
+      "tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v",
+      "tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v",
+      "tb/combiner_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 12,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=symbols",
+      "+test=interferer",
+      "+test=clear",
+      "+test=collide",
+      "+test=bist",
+      "+test=bist +sram_fault=u_window1",
+      "+test=bist +sram_fault=u_weights +sram_fault_port=1",
+      "+test=bist_traffic",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=clamp"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/gen_cases.py",
   "macros": [
     "sky130_sram_2kbyte_1rw1r_32x512_8",
     "sky130_sram_1kbyte_1rw1r_32x256_8",

@@ -872,6 +872,8 @@ def run_clear(rot_cells):
     p.expect(STATUS, 0, 1 << 9)
     p.symbol(DATA, strong, p.short)
     p.symbol(PILOT, strong, PILOT_VECTORS)
+    # the last offers of the symbol are still on their way when its job ends
+    p.sync()
     p.expect(STATUS, 1 << 9, 1 << 9)
     p.symbol(GUARD, strong, 192)
     p.write(REBUILD_PERIOD, 0)

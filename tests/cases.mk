@@ -6,3 +6,11 @@ ROT_CELLS ?= $(shell sed -n 's/^ *localparam ROT_CELLS *= *\([0-9]*\);.*/\1/p' r
 .PHONY: cases
 cases:
 	$(PYTHON) model/gen_cases.py --rot-cells $(ROT_CELLS)
+
+# the committed files equal the generator's output
+.PHONY: cases-check
+cases-check:
+	rm -rf build/cases-check
+	mkdir -p build/cases-check
+	$(PYTHON) model/gen_cases.py --rot-cells $(ROT_CELLS) --out build/cases-check > /dev/null
+	diff -r -q -x README.md tests/cases build/cases-check
