@@ -8,7 +8,7 @@ seed=${SEED:-1}
 mkdir -p "$out"
 
 rtl="$root/rtl/solver.v $root/rtl/solver_seq.v $root/rtl/fp_mul.v $root/rtl/fp_add.v
-     $root/rtl/fp_from_int.v $root/rtl/fp_to_fixed.v $root/rtl/inv_sqrt.v"
+     $root/rtl/fp_from_int.v $root/rtl/fp_to_fixed.v $root/rtl/inv_sqrt.v $root/rtl/csa_multiplier.v $root/rtl/csa_reduce.v $root/rtl/prefix_adder.v"
 
 passed=0
 failed=0
