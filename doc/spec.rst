@@ -212,12 +212,36 @@ The 36 virtual cells of the triangular array are folded onto ``ROT_CELLS``
 physical rotation cells. Row i (1 to 8) owns elements ``R_ii`` to ``R_i8``.
 Each row takes a stream of snapshots in order, applies the update with the
 new vector and then the downdate with the oldest vector, and passes both
-rotated vectors (elements i+1 to 8) to the next row. The array advances in
-periods: in one period row i works on the snapshot that row i-1 finished in
-the previous period, so up to eight snapshots are in flight and the interval
-between snapshots is set by the busiest cell. A period ends when every cell
-has finished its work, and a new snapshot can enter row 1 at each period
-boundary.
+rotated vectors (elements i+1 to 8) to the next row. The array advances in periods: in one period row i works on the snapshot that row i-1 finished in the previous period, so up to eight snapshots are in flight and the interval between snapshots is set by the busiest cell. Each cell follows a fixed issue table for each mode, generated with the schedule and checked by replaying three periods. The last element groups of a snapshot may run in the next period beside the next snapshot's boundary work, while rows still pass vectors one period apart. A new snapshot can enter row 1 at each period boundary.
+
+.. list-table:: Period in cycles
+   :header-rows: 1
+
+   * - ``ROT_CELLS``
+     - update and downdate
+     - update only
+     - required
+   * - 2
+     - 345
+     - 169
+     - 384
+   * - 3
+     - 236
+     - 116
+     - 256
+   * - 4
+     - 176
+     - 87
+     - 192
+
+When the first snapshot with an oldest vector arrives while update-only
+snapshots are in flight, a flush of 27 to 42 cycles is inserted. A snapshot
+without an oldest vector in a full period has its downdate suppressed. Row 8's
+boundary issues 4 multiplies, since its c and s feed nothing. The parameter
+sums are formed in the pre-adder at each use. After reset the array
+initializes itself from ``DIAG_LOAD`` in about 20 cycles, with ``snap_ready``
+low meanwhile. The snapshot count m wraps at 16 bits. ``ROT_CELLS`` 5 and 6
+are not built; elaboration stops for them.
 
 .. list-table:: Row grouping
    :header-rows: 1
@@ -271,9 +295,39 @@ Rebuild
 ~~~~~~~
 
 Rounding errors that enter through an update are not removed by the matching
-downdate. The factor is therefore rebuilt every ``REBUILD_PERIOD`` accepted
-snapshots since its last initialization (0 disables the count) and after a
-clamp. A rebuild starts at the
+downdate. The factor is therefore rebuilt every ``REBUILD_PERIOD`` accepted snapshots since its last initialization (0 disables the count) and after a clamp.
+
+The default of 4096 comes from the model's long run: 120,000 snapshots over
+the 256 window with 16-LSB noise and a fixed 1,400-LSB interferer, against a
+double-precision Cholesky factor. The error is the Frobenius norm of the
+difference, relative to the factor.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``REBUILD_PERIOD``
+     - relative error
+     - rebuild load at full snapshot rate, two cells
+   * - never
+     - 27.1%
+     - 0
+   * - 8192
+     - 8.0%
+     - 1.6%
+   * - 4096
+     - 4.8%
+     - 3.3%
+   * - 2048
+     - 2.9%
+     - 6.5%
+   * - 1024
+     - 1.85%
+     - 13%
+
+A clamp also rebuilds. The rule ``16 t <= r^2`` clamps whenever one downdate
+removes more than 15/16 of a row's energy, as when an interferer stops or
+moves; the long run with an interferer moving every 7,000 snapshots had 99 to
+149 clamps in 120,000 snapshots. A rebuild starts at the
 next strobe of an uplink data symbol (``slot_type`` 2). It stops acceptance,
 drains the array, reinitializes the factor and replays as updates only the
 slots written since the last window clear, reset or BIST run, oldest first.
@@ -304,8 +358,7 @@ during a solve is held, one deep, and starts when the solve ends.
 The solve first takes a consistent copy of ``R`` and the reciprocals. At the
 request the array latches m, the sequence number of the newest snapshot that
 has entered row 1 since the last clear. Row i is copied at the end of the
-period in which it finishes snapshot m, or at once if it already has, so the
-copy holds exactly the first m snapshots. An idle array is copied at once.
+period in which it finishes snapshot m, or at once if it already has, so the copy holds exactly the first m snapshots. An idle array is copied at once. In the array the whole factor is copied at the request, and every later write that belongs to a snapshot up to m is copied as it happens; the copy is done when snapshot m has left row 8. The longest request-to-done time measured is 3,008 cycles at two cells. Two accepted snapshots can wait in the array's input buffers, outside m.
 ``SOLVE_SEQ`` reports m for the last completed solve.
 
 The codebook holds the array response ``a`` of each direction, not
@@ -387,8 +440,9 @@ otherwise ``Z = M`` and ``E' = E``, so Z is in [2^16, 2^18) and stands for
 #. ``h = 3 * 2^17 - p``
 #. ``y1 = rnd(y0 * h, 18)``
 
-The result is ``norm(0, y1, -17 - (E' + 16) / 2)``. Its relative error is
-below 2^-16.
+The result is ``norm(0, y1, -17 - (E' + 16) / 2)``. Its relative error is at
+most 9.2e-5 (2^-13.4), near ``Z / 2^16 = 1``, and the result is never above
+the exact value. The long run below includes its effect.
 
 Boundary rotation
 ~~~~~~~~~~~~~~~~~
