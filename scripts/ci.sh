@@ -43,7 +43,7 @@ step unit make --no-print-directory unit
 
 # lock, design and bench at both levels
 step combiner-bench signoff_step signoff/combiner.toml "$out/combiner.bench" --only lock,design,bench
-step beam-bench signoff_step signoff/beam.toml "$out/beam.bench" --only lock,design,bench
+step beam-bench signoff_step signoff/beam.toml "$out/beam.bench" --only lock,design,bench,mutants
 
 # the partition through global placement, and its constraints on that database
 step beam-place make --no-print-directory beam-place
