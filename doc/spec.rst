@@ -332,7 +332,13 @@ next strobe of an uplink data symbol (``slot_type`` 2). It stops acceptance,
 drains the array, reinitializes the factor and replays as updates only the
 slots written since the last window clear, reset or BIST run, oldest first.
 The slot pointer, the fill flag and ``WRITTEN`` are kept. Vectors offered
-meanwhile are dropped and counted, and the solver keeps its last copy. A window clear, a core reset or a BIST run cancels a pending rebuild, and a
+meanwhile are dropped and counted, and the solver keeps its last copy. The rebuild ends when the array has taken the last replayed snapshot. The
+array can then take no snapshot for up to one period, and an offer in that
+time is dropped and counted. A ``REBUILD_PERIOD`` written at or below the count
+since the last initialization requests a rebuild at the next accepted
+snapshot.
+
+A window clear, a core reset or a BIST run cancels a pending rebuild, and a
 window clear or BIST start stops a running replay after the snapshot in
 flight. A rebuild request (command, clamp or count) is taken only in normal
 operation and ignored during a clear, a rebuild or BIST. A window clear during

@@ -290,7 +290,7 @@ class Model:
             self.clamp += clamps
             self.clamp_flag = True
             self.rebuild_pending = True
-        if self.rebuild_period and self.since_init == self.rebuild_period:
+        if self.rebuild_period and self.since_init >= self.rebuild_period:
             self.rebuild_pending = True
 
     def rebuild(self):
@@ -588,9 +588,11 @@ class Plan:
 
     def settle_rebuild(self):
         """The driver waits until the rebuild has finished, so later solves
-        copy the rebuilt factor."""
+        copy the rebuilt factor. It then idles for one offer spacing, because
+        the array takes no snapshot before the period of the last replayed
+        one has ended, and an offer in that time is dropped."""
         self.poll(STATUS, 0, 1 << 6)
-        self.sync()
+        self.sync(idle=REQUIRED_INTERVAL[self.model.rot_cells] + 48)
         self.model.rebuild_settling = None
 
     def expect_counters(self):
@@ -866,15 +868,20 @@ def run_clear(rot_cells):
     p.symbol(DATA, strong, p.short)
 
     # rebuild after REBUILD_PERIOD accepted snapshots
-    p.write(REBUILD_PERIOD, 30)
+    # The period is reached part way through the second pilot symbol, so it
+    # follows the number of offers in a symbol at the decimation in use.
+    per_symbol = -(-PILOT_VECTORS // (m.decim + 1))
+    p.write(REBUILD_PERIOD, per_symbol + per_symbol // 2)
     p.downlink()
     p.symbol(PILOT, strong, PILOT_VECTORS)
-    p.expect(STATUS, 0, 1 << 9)
+    assert not m.rebuild_pending
+    p.expect(STATUS, m.status(), 1 << 9)
     p.symbol(DATA, strong, p.short)
     p.symbol(PILOT, strong, PILOT_VECTORS)
+    assert m.rebuild_pending
     # the last offers of the symbol are still on their way when its job ends
     p.sync()
-    p.expect(STATUS, 1 << 9, 1 << 9)
+    p.expect(STATUS, m.status(), 1 << 9)
     p.symbol(GUARD, strong, 192)
     p.write(REBUILD_PERIOD, 0)
     p.symbol(DATA, strong, p.short)

@@ -94,7 +94,7 @@ module combiner_tb;
     reg  [15:0]  ring_in_data;
     wire         ring_out_valid;
     wire [15:0]  ring_out_data;
-    wire [32:0]  scan_out;
+    wire [49:0]  scan_out;
 
     combiner dut (
         .clk(clk),
@@ -114,7 +114,7 @@ module combiner_tb;
         .ring_out_data(ring_out_data),
         .test_mode(1'b0),
         .scan_en(1'b0),
-        .scan_in(33'd0),
+        .scan_in(50'd0),
         .scan_out(scan_out)
     );
 
