@@ -94,17 +94,23 @@ module beam (
     end
 
     // shadow bank
+    // each word is written under its own address compare, because Yosys turns
+    // a part-select at a variable offset into one that reads partly out of
+    // range, and Verilator returns zero for such a select
     reg [255:0] shadow_weights;
     reg [4:0]   shadow_shift;
+    integer     antenna;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             shadow_weights <= 256'd0;
             shadow_shift <= 5'd0;
         end else if (load_valid_p1) begin
-            if (!load_addr_p1[3])
-                shadow_weights[32 * load_addr_p1[2:0] +: 32] <= load_data_p1;
-            else if (load_addr_p1[2:0] == 3'd0)
+            for (antenna = 0; antenna < 8; antenna = antenna + 1) begin
+                if (load_addr_p1 == antenna[3:0])
+                    shadow_weights[32 * antenna +: 32] <= load_data_p1;
+            end
+            if (load_addr_p1 == 4'd8)
                 shadow_shift <= load_data_p1[4:0];
         end
     end

@@ -545,7 +545,11 @@ module qr_array #(
     reg  [7:0]    recip_hit_copy;
     reg  [199:0]  recip_hit_data;
     integer       writer;
+    integer       target;
 
+    // the data words are placed under a compare per element, because Yosys
+    // turns a part-select at a variable offset into one that reads partly out
+    // of range, and Verilator returns zero for such a select
     always @(*) begin
         factor_hit = 36'd0;
         factor_hit_copy = 36'd0;
@@ -557,12 +561,18 @@ module qr_array #(
             if (write_valid[writer]) begin
                 factor_hit[write_index[writer]] = 1'b1;
                 factor_hit_copy[write_index[writer]] = write_copy[writer];
-                factor_hit_data[36 * write_index[writer] +: 36] = write_data[writer];
+                for (target = 0; target < 36; target = target + 1) begin
+                    if (write_index[writer] == target[5:0])
+                        factor_hit_data[36 * target +: 36] = write_data[writer];
+                end
             end
             if (recip_write_valid[writer]) begin
                 recip_hit[recip_write_row[writer]] = 1'b1;
                 recip_hit_copy[recip_write_row[writer]] = recip_write_copy[writer];
-                recip_hit_data[25 * recip_write_row[writer] +: 25] = recip_write_data[writer];
+                for (target = 0; target < 8; target = target + 1) begin
+                    if (recip_write_row[writer] == target[2:0])
+                        recip_hit_data[25 * target +: 25] = recip_write_data[writer];
+                end
             end
         end
     end

@@ -102,9 +102,18 @@ module snapshot (
     // The assembly register is also the snapshot's new vector, so it is
     // frozen from acceptance until the array has taken the snapshot. A vector
     // that starts meanwhile is not kept, and it is dropped if offered.
+    // Each beat is written under its own compare, because Yosys turns a
+    // part-select at a variable offset into one that reads partly out of
+    // range, and Verilator returns zero for such a select.
+    integer slot_beat;
+
     always @(posedge clk) begin
-        if (beat_taken && (beat == 2'd0 ? vector_free : whole))
-            new_vector[48 * beat +: 48] <= t1_data;
+        if (beat_taken && (beat == 2'd0 ? vector_free : whole)) begin
+            for (slot_beat = 0; slot_beat < 4; slot_beat = slot_beat + 1) begin
+                if (beat == slot_beat[1:0])
+                    new_vector[48 * slot_beat +: 48] <= t1_data;
+            end
+        end
     end
 
     // selection and decimation
