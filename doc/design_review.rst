@@ -25,16 +25,17 @@ Findings of the first review
      - high
      - Partition gates follow the data: open on a valid beat, a swap marker or
        a pending weight load at T1, close after 12 idle cycles at T1.
-     - bench ``test=gating``: beam samples counted per symbol across uplink,
-       downlink, guard and uplink
+     - bench ``test=symbols``: beam samples counted per symbol across uplink,
+       downlink, guard and uplink, with the last vector 1 to 5 cycles before
+       a downlink strobe
    * - R2
      - A swap marker on beat 0 loads the bank one edge late, so antennas 0
        and 1 of that sample use the old weights.
      - high
      - The marker rides on the idle cycle before beat 0; the bank loads at the
        edge that registers beat 0.
-     - bench ``test=swap``: old weights up to the swap and new ones from the
-       first sample after it, in all four beams
+     - bench ``test=symbols``: every beam sample checked against the bank that
+       must be active, across swaps with changed directions, in all four beams
    * - R3
      - Update rounding is not removed by the matching downdate, so the
        factor drifts without bound; a clamp only at zero misses diagonals
@@ -42,14 +43,15 @@ Findings of the first review
      - high
      - Clamp at L and skip the row; rebuild every ``REBUILD_PERIOD``
        snapshots and after a clamp.
-     - model long run of over 100,000 snapshots; bench ``test=interferer``
+     - model long run of 120,000 snapshots (specification, Rebuild); bench
+       ``test=interferer``, in which a strong interferer stops
    * - R4
      - A clear lands with a snapshot half way through the array, and rows 5
        to 8 apply its rotated vectors to the fresh factor.
      - high
      - Every clear stops acceptance and drains the array first.
-     - bench ``test=collisions``: clear in a pilot symbol with a strong
-       interferer
+     - bench ``test=clear``: clear in a pilot symbol with a strong interferer
+       and the array busy
    * - R5
      - BIST during traffic spans a strobe; the solver reads March data as a
        steering vector and the partitions swap to bad weights.
@@ -65,17 +67,17 @@ Findings of the first review
      - high
      - Frames are separated by an idle beat and the node decodes only after
        one; payload registers have no reset and change only while idle.
-     - bench ``test=resets``: ring reset released at each beat position and
-       with a request pending, each followed by an access
+     - bench ``test=ring_reset``: ring reset released at each beat position and
+       swept through a pending request, each followed by an access
    * - R7
      - Copying each row when it finishes the snapshot in flight mixes
        snapshots in a pilot burst and copies nothing in a data symbol.
      - high
      - Latch m at the request; copy each row when it has finished m, or at
        once.
-     - bench ``test=workload`` and ``test=collisions``: solve in a pilot burst
-       checked against the model after exactly ``SOLVE_SEQ`` snapshots, and a
-       solve in a data symbol
+     - bench ``test=workload``: solves in a pilot burst checked against the
+       model after exactly ``SOLVE_SEQ`` snapshots, and a solve in a data
+       symbol
    * - R8
      - A plain complex rotation takes 12 multiplies, 196 cycles a snapshot at
        4 cells; the 10-multiply form needs 19-bit operands.
@@ -87,8 +89,8 @@ Findings of the first review
        write between two solver reads gives a mixed steering vector.
      - high
      - Arbiter with solver priority; a steering vector is read in one burst.
-     - bench ``test=collisions``: ring codebook write and weight readback in
-       the strobe cycle and during a solve
+     - bench ``test=collide``: codebook commits swept around a strobe, weight
+       and codebook readback during solves
    * - R10
      - In MX the weights SRAM's port-1 pins face the core edge, with no rows
        near most of ``dout1``.
@@ -121,7 +123,7 @@ Findings of the first review
        with an error, so software cannot see it.
      - low
      - Sticky ``CORE_RESET`` bit in the ring domain, cleared by writing 1.
-     - bench ``test=resets``: short core reset, then a ring read of the bit
+     - bench ``test=core_reset``: a 5 ns core reset, then a ring read of the bit
 
 Findings of the second review
 -----------------------------
@@ -142,8 +144,9 @@ Findings of the second review
      - high
      - The solver sends ``conj(w)``; the array takes ``x^H`` as its input
        row; the codebook holds the unconjugated response.
-     - bench ``test=workload`` with a non-broadside direction; model check of
-       unit gain toward the steering direction
+     - bench ``test=workload``: every weight and beam sample checked against the
+       model, which conjugates; the solver model's check against a
+       double-precision MVDR weight
    * - S2
      - A rebuild that resets the slot pointer and fill flag leaves the
        overwritten slot's vector in the factor.
@@ -151,30 +154,30 @@ Findings of the second review
      - A rebuild keeps the pointer, the fill flag and ``WRITTEN`` and replays
        only the written slots; a clear, reset or BIST cancels a pending
        rebuild.
-     - bench ``test=interferer`` (rebuild after a clamp); model replay test
+     - bench ``test=interferer`` and ``test=clamp`` (rebuild after clamps)
    * - S3
      - An interferer close to the beam direction gives weights beyond
        Q1.15.
      - high
      - The weights are scaled by a common power of two, and the shift is
        loaded with the bank (address 8) and swapped with it.
-     - bench ``test=interferer``; solver unit test with ``e > 0``
+     - solver unit test with ``e > 0`` and a shift-limit case
    * - S4
      - A ring rewrite of a direction, one word per frame, is half done when a
        solve reads it.
      - high
      - Eight-word staging buffer committed in one burst after antenna 7.
-     - bench ``test=collisions``
+     - bench ``test=collide``
    * - S5
      - Back-to-back ring frames reach a busy bridge with no backpressure.
      - high
      - Busy status without execution; reads are split into a request and a
        fetch.
-     - bench ``test=resets`` and ring unit test
+     - ring unit test (busy on back-to-back accesses, fetch before completion)
    * - S6
      - The sample that starts a symbol is not defined relative to
        ``sym_strobe``.
      - medium
      - The strobe is on the idle cycle before beat 0 of the symbol's first
        vector; a due swap is sent at a strobe without samples too.
-     - bench ``test=swap``
+     - bench ``test=symbols``
