@@ -60,7 +60,18 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_beam0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=symbols",
+      "+test=interferer",
+      "+test=clear",
+      "+test=collide",
+      "+test=bist",
+      "+test=bist +sram_fault=u_window1",
+      "+test=bist +sram_fault=u_weights +sram_fault_port=1",
+      "+test=bist_traffic",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=clamp"
     ]
   },
   "spec": "doc/spec.rst",

@@ -42,7 +42,7 @@ step cases make --no-print-directory cases-check
 step unit make --no-print-directory unit
 
 # lock, design and bench at both levels
-step combiner-bench signoff_step signoff/combiner.toml "$out/combiner.bench" --only lock,design,bench
+step combiner-bench signoff_step signoff/combiner.toml "$out/combiner.bench" --only lock,design,bench,mutants
 step beam-bench signoff_step signoff/beam.toml "$out/beam.bench" --only lock,design,bench,mutants
 
 # the partition through global placement, and its constraints on that database
