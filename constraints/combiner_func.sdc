@@ -45,12 +45,13 @@ set_input_delay {*}$ring -min 0.0 [get_ports {ring_in_valid ring_in_data[*]}]
 set_output_delay {*}$ring -max 25.0 [get_ports {ring_out_valid ring_out_data[*]}]
 set_output_delay {*}$ring -min 0.0 [get_ports {ring_out_valid ring_out_data[*]}]
 
-# Scan bits 0 to 31 shift on clk and bit 32 on ring_clk. Every scan port
-# takes a quarter of the core period, which leaves another quarter for the
-# wire to a partition's scan pin within its half-period budget.
+# Scan bits 0 to 48 shift on clk: 0 to 23 pass the partitions' chains
+# through, 24 to 48 are the top's own. Bit 49 shifts on ring_clk. Every scan
+# port takes a quarter of the core period, which leaves another quarter for
+# the wire to a partition's scan pin within its half-period budget.
 set core_scan_in {}
 set core_scan_out {}
-for {set bit 0} {$bit < 32} {incr bit} {
+for {set bit 0} {$bit < 49} {incr bit} {
     lappend core_scan_in [get_ports scan_in[$bit]]
     lappend core_scan_out [get_ports scan_out[$bit]]
 }
@@ -58,10 +59,10 @@ set_input_delay {*}$core -max 3.26 [concat [get_ports {test_mode scan_en}] $core
 set_input_delay {*}$core -min 0.0 [concat [get_ports {test_mode scan_en}] $core_scan_in]
 set_output_delay {*}$core -max 3.26 $core_scan_out
 set_output_delay {*}$core -min 0.0 $core_scan_out
-set_input_delay {*}$ring -max 3.26 [get_ports {scan_in[32]}]
-set_input_delay {*}$ring -min 0.0 [get_ports {scan_in[32]}]
-set_output_delay {*}$ring -max 3.26 [get_ports {scan_out[32]}]
-set_output_delay {*}$ring -min 0.0 [get_ports {scan_out[32]}]
+set_input_delay {*}$ring -max 3.26 [get_ports {scan_in[49]}]
+set_input_delay {*}$ring -min 0.0 [get_ports {scan_in[49]}]
+set_output_delay {*}$ring -max 3.26 [get_ports {scan_out[49]}]
+set_output_delay {*}$ring -min 0.0 [get_ports {scan_out[49]}]
 
 # Both resets are asserted asynchronously and released through a
 # synchroniser in their own domain. Each keeps a bound of one period of

@@ -29,11 +29,11 @@ set ring [at_mean_arrival ring_clk]
 
 # Shift runs both clocks at 40 ns. The top's scan ports take a quarter of
 # it (10 ns), which leaves 10 ns for the wire to a partition's scan pin
-# within its half-period budget of 20 ns. Bits 0 to 31 shift on clk and
-# bit 32 on ring_clk.
+# within its half-period budget of 20 ns. Bits 0 to 48 shift on clk (0 to 23
+# are the partitions' chains) and bit 49 on ring_clk.
 set core_scan_in {}
 set core_scan_out {}
-for {set bit 0} {$bit < 32} {incr bit} {
+for {set bit 0} {$bit < 49} {incr bit} {
     lappend core_scan_in [get_ports scan_in[$bit]]
     lappend core_scan_out [get_ports scan_out[$bit]]
 }
@@ -41,10 +41,10 @@ set_input_delay {*}$core -max 10.0 $core_scan_in
 set_input_delay {*}$core -min 0.0 $core_scan_in
 set_output_delay {*}$core -max 10.0 $core_scan_out
 set_output_delay {*}$core -min 0.0 $core_scan_out
-set_input_delay {*}$ring -max 10.0 [get_ports {scan_in[32]}]
-set_input_delay {*}$ring -min 0.0 [get_ports {scan_in[32]}]
-set_output_delay {*}$ring -max 10.0 [get_ports {scan_out[32]}]
-set_output_delay {*}$ring -min 0.0 [get_ports {scan_out[32]}]
+set_input_delay {*}$ring -max 10.0 [get_ports {scan_in[49]}]
+set_input_delay {*}$ring -min 0.0 [get_ports {scan_in[49]}]
+set_output_delay {*}$ring -max 10.0 [get_ports {scan_out[49]}]
+set_output_delay {*}$ring -min 0.0 [get_ports {scan_out[49]}]
 
 # Functional ports keep their functional budgets.
 set_input_delay {*}$core -max 5.9 [get_ports {samp_valid samp_first samp_data[*]}]

@@ -311,7 +311,7 @@ if {$level eq "beam"} {
     }
     result [expr {![llength $wrong]}] south_east_pins "ring, timing and test pins east of the partitions; off: [lrange $wrong 0 4]"
 
-    set chain_ports 9
+    set chain_ports 26
     set chain_clocks {clk ring_clk}
 }
 
@@ -331,9 +331,11 @@ proc net_loads {net} {
 }
 
 # the flop whose scan input a net reaches, directly or through buffers
+# A chain end at the west of the top crosses the die to its port through
+# nine repeaters, so the walks below go up to 32 buffers deep.
 proc next_scan_flop {net} {
     set nets [list $net]
-    for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+    for {set depth 0} {$depth < 32 && [llength $nets]} {incr depth} {
         set next {}
         foreach net $nets {
             foreach iterm [net_loads $net] {
@@ -357,7 +359,7 @@ proc next_scan_flop {net} {
 # whether a net reaches the port, directly or through buffers
 proc port_behind {net port} {
     set nets [list $net]
-    for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+    for {set depth 0} {$depth < 32 && [llength $nets]} {incr depth} {
         set next {}
         foreach net $nets {
             foreach bterm [$net getBTerms] {
@@ -389,6 +391,7 @@ foreach inst [$block getInsts] {
 set chained 0
 set lengths {}
 set broken {}
+set synchronizer_ends {}
 set own_chains 0
 foreach bterm [bterms_matching {^scan_in\[[0-9]+\]$}] {
     set name [$bterm getName]
@@ -406,19 +409,27 @@ foreach bterm [bterms_matching {^scan_in\[[0-9]+\]$}] {
         incr length
         set q [[$flop findITerm Q] getNet]
         set last $q
+        set last_flop $flop
         set flop [next_scan_flop $q]
     }
     incr chained $length
     lappend lengths $length
+    if {[string match *sync_q1* [$last_flop getName]]} {
+        lappend synchronizer_ends "$name:[$last_flop getName]"
+    }
     if {![port_behind $last scan_out\[$bit\]]} {
         lappend broken $name
     }
 }
 result [expr {$own_chains == $chain_ports && ![llength $broken]}] chains \
     "$own_chains chains of this level, planned $chain_ports; chains not reaching their scan_out: $broken"
-result [expr {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] <= 550}] chain_length \
-    "lengths $lengths, planning limit 550, limit 600"
+result [expr {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] <= 600}] chain_length \
+    "lengths $lengths, limit 600"
+result [expr {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] <= 550}] chain_plan \
+    "longest [tcl::mathfunc::max 0 {*}$lengths], planning limit 550"
 result [expr {$chained == $scan_flops}] chain_cover "$chained of $scan_flops scan flops on a chain"
+result [expr {![llength $synchronizer_ends]}] chain_ends \
+    "[llength $synchronizer_ends] chains end on a synchronizer's first stage $synchronizer_ends"
 
 puts "$passed passed, $failed failed"
 if {$failed} {

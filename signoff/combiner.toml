@@ -81,10 +81,22 @@ output_ns = [0.0, 25.0]
 name = ["*/u_macro/addr0*", "*/u_macro/addr1*", "*/u_macro/wmask0*"]
 reason = "the SRAM views limit these pins to 0.04 ns, which no standard cell meets; they are held to the SDC's design-wide 1.0 ns"
 
-# Scan ports stand in the RTL; the flow swaps in scan flops and stitches
-# the top's own chains.
+# Scan ports stand in the RTL, and bits 0 to 23 reach the partitions'
+# chains there. The flow swaps in scan flops and stitches the top's own
+# chains on bits 24 to 49, whose outputs the RTL ties low.
 [[inserted]]
-ports = ["scan_in*", "scan_out*"]
+ports = [
+    "scan_in[24]", "scan_in[25]", "scan_in[26]", "scan_in[27]", "scan_in[28]", "scan_in[29]",
+    "scan_in[30]", "scan_in[31]", "scan_in[32]", "scan_in[33]", "scan_in[34]", "scan_in[35]",
+    "scan_in[36]", "scan_in[37]", "scan_in[38]", "scan_in[39]", "scan_in[40]", "scan_in[41]",
+    "scan_in[42]", "scan_in[43]", "scan_in[44]", "scan_in[45]", "scan_in[46]", "scan_in[47]",
+    "scan_in[48]", "scan_in[49]", "scan_out[24]", "scan_out[25]", "scan_out[26]",
+    "scan_out[27]", "scan_out[28]", "scan_out[29]", "scan_out[30]", "scan_out[31]",
+    "scan_out[32]", "scan_out[33]", "scan_out[34]", "scan_out[35]", "scan_out[36]",
+    "scan_out[37]", "scan_out[38]", "scan_out[39]", "scan_out[40]", "scan_out[41]",
+    "scan_out[42]", "scan_out[43]", "scan_out[44]", "scan_out[45]", "scan_out[46]",
+    "scan_out[47]", "scan_out[48]", "scan_out[49]"
+]
 hold = { scan_en = 0, test_mode = 0 }
 stage = "layout"
 reason = "scan flops are swapped in after floorplanning and the top's chains are stitched after global placement"
@@ -104,8 +116,8 @@ reason = "asserted asynchronously, released through reset_sync in its own domain
 # The grid is fed at both ends of each met5 strap, on the west and east die
 # edges. Written by flow/combiner/power_sources.tcl from the floorplan.
 [power]
-sources.VDD = [["met5", 1.0, 1381.76], ["met5", 2839.0, 1381.76], ["met5", 1.0, 1354.56], ["met5", 2839.0, 1354.56], ["met5", 1.0, 1327.36], ["met5", 2839.0, 1327.36], ["met5", 1.0, 1300.16], ["met5", 2839.0, 1300.16], ["met5", 1.0, 1272.96], ["met5", 2839.0, 1272.96], ["met5", 1.0, 1245.76], ["met5", 2839.0, 1245.76], ["met5", 1.0, 1218.56], ["met5", 2839.0, 1218.56], ["met5", 1.0, 1191.36], ["met5", 2839.0, 1191.36], ["met5", 1.0, 1164.16], ["met5", 2839.0, 1164.16], ["met5", 1.0, 1136.96], ["met5", 2839.0, 1136.96], ["met5", 1.0, 1109.76], ["met5", 2839.0, 1109.76], ["met5", 1.0, 1082.56], ["met5", 2839.0, 1082.56], ["met5", 1.0, 1055.36], ["met5", 2839.0, 1055.36], ["met5", 1.0, 1028.16], ["met5", 2839.0, 1028.16], ["met5", 1.0, 1000.96], ["met5", 2839.0, 1000.96], ["met5", 1.0, 973.76], ["met5", 2839.0, 973.76], ["met5", 1.0, 946.56], ["met5", 2839.0, 946.56], ["met5", 1.0, 919.36], ["met5", 2839.0, 919.36], ["met5", 1.0, 892.16], ["met5", 2839.0, 892.16], ["met5", 1.0, 864.96], ["met5", 2839.0, 864.96], ["met5", 1.0, 837.76], ["met5", 2839.0, 837.76], ["met5", 1.0, 810.56], ["met5", 2839.0, 810.56], ["met5", 1.0, 783.36], ["met5", 2839.0, 783.36], ["met5", 1.0, 756.16], ["met5", 2839.0, 756.16], ["met5", 1.0, 728.96], ["met5", 2839.0, 728.96], ["met5", 1.0, 701.76], ["met5", 2839.0, 701.76], ["met5", 1.0, 674.56], ["met5", 2839.0, 674.56], ["met5", 1.0, 647.36], ["met5", 2839.0, 647.36], ["met5", 1.0, 620.16], ["met5", 2839.0, 620.16], ["met5", 1.0, 592.96], ["met5", 2839.0, 592.96], ["met5", 1.0, 565.76], ["met5", 2839.0, 565.76], ["met5", 1.0, 538.56], ["met5", 2839.0, 538.56], ["met5", 1.0, 511.36], ["met5", 2839.0, 511.36], ["met5", 1.0, 484.16], ["met5", 2839.0, 484.16], ["met5", 1.0, 456.96], ["met5", 2839.0, 456.96], ["met5", 1.0, 429.76], ["met5", 2839.0, 429.76], ["met5", 1.0, 402.56], ["met5", 2839.0, 402.56], ["met5", 1.0, 375.36], ["met5", 2839.0, 375.36], ["met5", 1.0, 348.16], ["met5", 2839.0, 348.16], ["met5", 1.0, 320.96], ["met5", 2839.0, 320.96], ["met5", 1.0, 293.76], ["met5", 2839.0, 293.76], ["met5", 1.0, 266.56], ["met5", 2839.0, 266.56], ["met5", 1.0, 239.36], ["met5", 2839.0, 239.36], ["met5", 1.0, 212.16], ["met5", 2839.0, 212.16], ["met5", 1.0, 184.96], ["met5", 2839.0, 184.96], ["met5", 1.0, 157.76], ["met5", 2839.0, 157.76], ["met5", 1.0, 130.56], ["met5", 2839.0, 130.56], ["met5", 1.0, 103.36], ["met5", 2839.0, 103.36], ["met5", 1.0, 76.16], ["met5", 2839.0, 76.16], ["met5", 1.0, 48.96], ["met5", 2839.0, 48.96]]
-sources.VSS = [["met5", 1.0, 1395.36], ["met5", 2839.0, 1395.36], ["met5", 1.0, 1368.16], ["met5", 2839.0, 1368.16], ["met5", 1.0, 1340.96], ["met5", 2839.0, 1340.96], ["met5", 1.0, 1313.76], ["met5", 2839.0, 1313.76], ["met5", 1.0, 1286.56], ["met5", 2839.0, 1286.56], ["met5", 1.0, 1259.36], ["met5", 2839.0, 1259.36], ["met5", 1.0, 1232.16], ["met5", 2839.0, 1232.16], ["met5", 1.0, 1204.96], ["met5", 2839.0, 1204.96], ["met5", 1.0, 1177.76], ["met5", 2839.0, 1177.76], ["met5", 1.0, 1150.56], ["met5", 2839.0, 1150.56], ["met5", 1.0, 1123.36], ["met5", 2839.0, 1123.36], ["met5", 1.0, 1096.16], ["met5", 2839.0, 1096.16], ["met5", 1.0, 1068.96], ["met5", 2839.0, 1068.96], ["met5", 1.0, 1041.76], ["met5", 2839.0, 1041.76], ["met5", 1.0, 1014.56], ["met5", 2839.0, 1014.56], ["met5", 1.0, 987.36], ["met5", 2839.0, 987.36], ["met5", 1.0, 960.16], ["met5", 2839.0, 960.16], ["met5", 1.0, 932.96], ["met5", 2839.0, 932.96], ["met5", 1.0, 905.76], ["met5", 2839.0, 905.76], ["met5", 1.0, 878.56], ["met5", 2839.0, 878.56], ["met5", 1.0, 851.36], ["met5", 2839.0, 851.36], ["met5", 1.0, 824.16], ["met5", 2839.0, 824.16], ["met5", 1.0, 796.96], ["met5", 2839.0, 796.96], ["met5", 1.0, 769.76], ["met5", 2839.0, 769.76], ["met5", 1.0, 742.56], ["met5", 2839.0, 742.56], ["met5", 1.0, 715.36], ["met5", 2839.0, 715.36], ["met5", 1.0, 688.16], ["met5", 2839.0, 688.16], ["met5", 1.0, 660.96], ["met5", 2839.0, 660.96], ["met5", 1.0, 633.76], ["met5", 2839.0, 633.76], ["met5", 1.0, 606.56], ["met5", 2839.0, 606.56], ["met5", 1.0, 579.36], ["met5", 2839.0, 579.36], ["met5", 1.0, 552.16], ["met5", 2839.0, 552.16], ["met5", 1.0, 524.96], ["met5", 2839.0, 524.96], ["met5", 1.0, 497.76], ["met5", 2839.0, 497.76], ["met5", 1.0, 470.56], ["met5", 2839.0, 470.56], ["met5", 1.0, 443.36], ["met5", 2839.0, 443.36], ["met5", 1.0, 416.16], ["met5", 2839.0, 416.16], ["met5", 1.0, 388.96], ["met5", 2839.0, 388.96], ["met5", 1.0, 361.76], ["met5", 2839.0, 361.76], ["met5", 1.0, 334.56], ["met5", 2839.0, 334.56], ["met5", 1.0, 307.36], ["met5", 2839.0, 307.36], ["met5", 1.0, 280.16], ["met5", 2839.0, 280.16], ["met5", 1.0, 252.96], ["met5", 2839.0, 252.96], ["met5", 1.0, 225.76], ["met5", 2839.0, 225.76], ["met5", 1.0, 198.56], ["met5", 2839.0, 198.56], ["met5", 1.0, 171.36], ["met5", 2839.0, 171.36], ["met5", 1.0, 144.16], ["met5", 2839.0, 144.16], ["met5", 1.0, 116.96], ["met5", 2839.0, 116.96], ["met5", 1.0, 89.76], ["met5", 2839.0, 89.76], ["met5", 1.0, 62.56], ["met5", 2839.0, 62.56], ["met5", 1.0, 35.36], ["met5", 2839.0, 35.36]]
+sources.VDD = [["met5", 1.0, 1517.76], ["met5", 3099.0, 1517.76], ["met5", 1.0, 1490.56], ["met5", 3099.0, 1490.56], ["met5", 1.0, 1463.36], ["met5", 3099.0, 1463.36], ["met5", 1.0, 1436.16], ["met5", 3099.0, 1436.16], ["met5", 1.0, 1408.96], ["met5", 3099.0, 1408.96], ["met5", 1.0, 1381.76], ["met5", 3099.0, 1381.76], ["met5", 1.0, 1354.56], ["met5", 3099.0, 1354.56], ["met5", 1.0, 1327.36], ["met5", 3099.0, 1327.36], ["met5", 1.0, 1300.16], ["met5", 3099.0, 1300.16], ["met5", 1.0, 1272.96], ["met5", 3099.0, 1272.96], ["met5", 1.0, 1245.76], ["met5", 3099.0, 1245.76], ["met5", 1.0, 1218.56], ["met5", 3099.0, 1218.56], ["met5", 1.0, 1191.36], ["met5", 3099.0, 1191.36], ["met5", 1.0, 1164.16], ["met5", 3099.0, 1164.16], ["met5", 1.0, 1136.96], ["met5", 3099.0, 1136.96], ["met5", 1.0, 1109.76], ["met5", 3099.0, 1109.76], ["met5", 1.0, 1082.56], ["met5", 3099.0, 1082.56], ["met5", 1.0, 1055.36], ["met5", 3099.0, 1055.36], ["met5", 1.0, 1028.16], ["met5", 3099.0, 1028.16], ["met5", 1.0, 1000.96], ["met5", 3099.0, 1000.96], ["met5", 1.0, 973.76], ["met5", 3099.0, 973.76], ["met5", 1.0, 946.56], ["met5", 3099.0, 946.56], ["met5", 1.0, 919.36], ["met5", 3099.0, 919.36], ["met5", 1.0, 892.16], ["met5", 3099.0, 892.16], ["met5", 1.0, 864.96], ["met5", 3099.0, 864.96], ["met5", 1.0, 837.76], ["met5", 3099.0, 837.76], ["met5", 1.0, 810.56], ["met5", 3099.0, 810.56], ["met5", 1.0, 783.36], ["met5", 3099.0, 783.36], ["met5", 1.0, 756.16], ["met5", 3099.0, 756.16], ["met5", 1.0, 728.96], ["met5", 3099.0, 728.96], ["met5", 1.0, 701.76], ["met5", 3099.0, 701.76], ["met5", 1.0, 674.56], ["met5", 3099.0, 674.56], ["met5", 1.0, 647.36], ["met5", 3099.0, 647.36], ["met5", 1.0, 620.16], ["met5", 3099.0, 620.16], ["met5", 1.0, 592.96], ["met5", 3099.0, 592.96], ["met5", 1.0, 565.76], ["met5", 3099.0, 565.76], ["met5", 1.0, 538.56], ["met5", 3099.0, 538.56], ["met5", 1.0, 511.36], ["met5", 3099.0, 511.36], ["met5", 1.0, 484.16], ["met5", 3099.0, 484.16], ["met5", 1.0, 456.96], ["met5", 3099.0, 456.96], ["met5", 1.0, 429.76], ["met5", 3099.0, 429.76], ["met5", 1.0, 402.56], ["met5", 3099.0, 402.56], ["met5", 1.0, 375.36], ["met5", 3099.0, 375.36], ["met5", 1.0, 348.16], ["met5", 3099.0, 348.16], ["met5", 1.0, 320.96], ["met5", 3099.0, 320.96], ["met5", 1.0, 293.76], ["met5", 3099.0, 293.76], ["met5", 1.0, 266.56], ["met5", 3099.0, 266.56], ["met5", 1.0, 239.36], ["met5", 3099.0, 239.36], ["met5", 1.0, 212.16], ["met5", 3099.0, 212.16], ["met5", 1.0, 184.96], ["met5", 3099.0, 184.96], ["met5", 1.0, 157.76], ["met5", 3099.0, 157.76], ["met5", 1.0, 130.56], ["met5", 3099.0, 130.56], ["met5", 1.0, 103.36], ["met5", 3099.0, 103.36], ["met5", 1.0, 76.16], ["met5", 3099.0, 76.16], ["met5", 1.0, 48.96], ["met5", 3099.0, 48.96]]
+sources.VSS = [["met5", 1.0, 1504.16], ["met5", 3099.0, 1504.16], ["met5", 1.0, 1476.96], ["met5", 3099.0, 1476.96], ["met5", 1.0, 1449.76], ["met5", 3099.0, 1449.76], ["met5", 1.0, 1422.56], ["met5", 3099.0, 1422.56], ["met5", 1.0, 1395.36], ["met5", 3099.0, 1395.36], ["met5", 1.0, 1368.16], ["met5", 3099.0, 1368.16], ["met5", 1.0, 1340.96], ["met5", 3099.0, 1340.96], ["met5", 1.0, 1313.76], ["met5", 3099.0, 1313.76], ["met5", 1.0, 1286.56], ["met5", 3099.0, 1286.56], ["met5", 1.0, 1259.36], ["met5", 3099.0, 1259.36], ["met5", 1.0, 1232.16], ["met5", 3099.0, 1232.16], ["met5", 1.0, 1204.96], ["met5", 3099.0, 1204.96], ["met5", 1.0, 1177.76], ["met5", 3099.0, 1177.76], ["met5", 1.0, 1150.56], ["met5", 3099.0, 1150.56], ["met5", 1.0, 1123.36], ["met5", 3099.0, 1123.36], ["met5", 1.0, 1096.16], ["met5", 3099.0, 1096.16], ["met5", 1.0, 1068.96], ["met5", 3099.0, 1068.96], ["met5", 1.0, 1041.76], ["met5", 3099.0, 1041.76], ["met5", 1.0, 1014.56], ["met5", 3099.0, 1014.56], ["met5", 1.0, 987.36], ["met5", 3099.0, 987.36], ["met5", 1.0, 960.16], ["met5", 3099.0, 960.16], ["met5", 1.0, 932.96], ["met5", 3099.0, 932.96], ["met5", 1.0, 905.76], ["met5", 3099.0, 905.76], ["met5", 1.0, 878.56], ["met5", 3099.0, 878.56], ["met5", 1.0, 851.36], ["met5", 3099.0, 851.36], ["met5", 1.0, 824.16], ["met5", 3099.0, 824.16], ["met5", 1.0, 796.96], ["met5", 3099.0, 796.96], ["met5", 1.0, 769.76], ["met5", 3099.0, 769.76], ["met5", 1.0, 742.56], ["met5", 3099.0, 742.56], ["met5", 1.0, 715.36], ["met5", 3099.0, 715.36], ["met5", 1.0, 688.16], ["met5", 3099.0, 688.16], ["met5", 1.0, 660.96], ["met5", 3099.0, 660.96], ["met5", 1.0, 633.76], ["met5", 3099.0, 633.76], ["met5", 1.0, 606.56], ["met5", 3099.0, 606.56], ["met5", 1.0, 579.36], ["met5", 3099.0, 579.36], ["met5", 1.0, 552.16], ["met5", 3099.0, 552.16], ["met5", 1.0, 524.96], ["met5", 3099.0, 524.96], ["met5", 1.0, 497.76], ["met5", 3099.0, 497.76], ["met5", 1.0, 470.56], ["met5", 3099.0, 470.56], ["met5", 1.0, 443.36], ["met5", 3099.0, 443.36], ["met5", 1.0, 416.16], ["met5", 3099.0, 416.16], ["met5", 1.0, 388.96], ["met5", 3099.0, 388.96], ["met5", 1.0, 361.76], ["met5", 3099.0, 361.76], ["met5", 1.0, 334.56], ["met5", 3099.0, 334.56], ["met5", 1.0, 307.36], ["met5", 3099.0, 307.36], ["met5", 1.0, 280.16], ["met5", 3099.0, 280.16], ["met5", 1.0, 252.96], ["met5", 3099.0, 252.96], ["met5", 1.0, 225.76], ["met5", 3099.0, 225.76], ["met5", 1.0, 198.56], ["met5", 3099.0, 198.56], ["met5", 1.0, 171.36], ["met5", 3099.0, 171.36], ["met5", 1.0, 144.16], ["met5", 3099.0, 144.16], ["met5", 1.0, 116.96], ["met5", 3099.0, 116.96], ["met5", 1.0, 89.76], ["met5", 3099.0, 89.76], ["met5", 1.0, 62.56], ["met5", 3099.0, 62.56], ["met5", 1.0, 35.36], ["met5", 3099.0, 35.36]]
 
 [files]
 synth = "build/flow_combiner/results/sky130hd/combiner/base/1_2_yosys.v"

@@ -26,15 +26,23 @@ export CORNERS = slow fast
 export RCX_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 
 # synthesis
-export SYNTH_HIERARCHICAL = 1
-export SYNTH_ARGS = -noabc
+# ABC maps the top from Yosys's own gate netlist: -noabc gave 1.8 times the
+# cells, which the die could not hold. No full-adder cells, so that adders
+# stay prefix trees, and half the period as the target, since ss is about
+# twice as slow as the typical library that ABC maps against.
+# The top is synthesized flat. Kept hierarchy stops constants at module
+# ports (zero rows of the multipliers, tied carry inputs), which left 6,400
+# tie cells and 1.4 times the cell area. The broadcast copies that must stay
+# apart carry a keep attribute in the RTL.
+export SYNTH_HIERARCHICAL = 0
+export SYNTH_ARGS =
 export ABC_AREA = 1
 export ADDER_MAP_FILE =
 export ABC_CLOCK_PERIOD_IN_PS = 6500
 
 # floorplan
-export DIE_AREA = 0 0 2840 1420
-export CORE_AREA = 20 20 2820 1400
+export DIE_AREA = 0 0 3100 1550
+export CORE_AREA = 20 20 3080 1530
 export FOOTPRINT_TCL = $(COMBINER_FLOW)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(COMBINER_FLOW)/macros.tcl
 export POST_FLOORPLAN_TCL = $(COMBINER_FLOW)/scan_replace.tcl
@@ -42,8 +50,14 @@ export PDN_TCL = $(COMBINER_FLOW)/pdn.tcl
 export MAX_ROUTING_LAYER = met5
 
 # placement
+# The placer's congestion estimate counts every net that spans a macro, so
+# over half the tiles read as overflowed whatever it does. Its routability
+# mode then packed cells to 0.8 and legalization failed west of the first
+# window SRAM.
 export PLACE_DENSITY = 0.55
+export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(COMBINER_FLOW)/scan_stitch.tcl
+export POST_RESIZE_TCL = $(COMBINER_FLOW)/place_repair.tcl
 export PRE_DETAIL_PLACE_TCL = flow/tie_padding.tcl
 
 # clock tree

@@ -29,7 +29,14 @@ lassign [lindex $free end] bit ring_in ring_out
 set first_stages {*sync_q1*}
 set lengths [stitch_chains $core_flops $core_ins $core_outs scan_en $first_stages]
 lappend lengths {*}[stitch_chains $ring_flops [list $ring_in] [list $ring_out] scan_en $first_stages]
-if {[tcl::mathfunc::max {*}$lengths] > 550} {
-    utl::error FLW 33 "a scan chain is longer than 550 flops: $lengths"
+
+# 600 flops is the limit and 550 the planning figure. A chain between the
+# two is reported and left for the floorplan check to flag.
+set longest [tcl::mathfunc::max {*}$lengths]
+if {$longest > 600} {
+    utl::error FLW 33 "a scan chain is longer than 600 flops: $lengths"
+}
+if {$longest > 550} {
+    utl::warn FLW 34 "a scan chain is longer than the planned 550 flops: $lengths"
 }
 estimate_parasitics -placement
