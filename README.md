@@ -27,7 +27,7 @@ routing, GDS and the full sign-off run are open (see Status).
 | setup and hold, every mode, ss and ff, extracted | no negative slack | open | not routed |
 | static IR drop | 2% top, 1% partition | open | not routed |
 | idle power in a downlink slot | 15% of full load | open | not measured |
-| top's own cells (size check) | 54,000 (1.5 x the locked 36,000) | about 70,000 | `runs/first_synthesis.rst` |
+| top's own cells (size check) | 54,000 (1.5 x the locked 36,000) | about 70,000 synthesized, 82,161 placed | `runs/first_synthesis.rst`, `runs/combiner_place.rst` |
 
 ## Documents
 
@@ -77,11 +77,14 @@ Closed:
 
 Open (each also in `signoff/pending` where `signoff` judges it):
 
-- The partition's mutant check: its instrumented copy of `beam` fails the
-  bench with no mutant on, while the partition's own unit test with planted
-  faults passes (a `tool:` row).
-- The top's mutant check, coverage and gate-level simulation have not run to
-  a verdict.
+- Mutants pass the bars at both levels, with survivors that want better
+  tests: `beam.v` `valid_p3` stuck at 1 and `beat_count` without reset
+  (only vectors cut short show them), one stored weight bit, `reg_file`
+  `rebuild_period` bit 6, `timing` `qr_busy` and a rotation cell's issue
+  kind.
+- Coverage and gate-level simulation have not run.
+- The top's `clk` scan chains are 555 or 556 flops, over the planning limit
+  of 550 (under the limit of 600).
 - Size: the top is about 70,000 cells of its own against a limit of 54,000.
 - Clock trees, routing, GDS, extracted timing at both corners in every mode,
   IR drop, DRC and LVS, flat timing across the levels, the scan-shift
