@@ -1,7 +1,8 @@
 # Slack of a placed database in each mode, with the mode's own constraints
 # and placement parasitics:
 #   ODB=... MODES="func:SDC ..." openroad -exit flow/report_placed.tcl
-# EXTRA_SLOW_LIBS and EXTRA_FAST_LIBS name the macros' views.
+# EXTRA_SLOW_LIBS and EXTRA_FAST_LIBS name the macros' views, and
+# CLOCK_TREE=1 times a database with its clock tree.
 set cell_libs $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 define_corners slow fast
 read_liberty -corner slow $cell_libs/sky130_fd_sc_hd__ss_100C_1v60.lib
@@ -34,6 +35,12 @@ foreach inst [$block getInsts] {
     set area [expr {$area + [$master getWidth] * [$master getHeight] / double($micron * $micron)}]
 }
 puts [format "cells %d (scan flops %d), cell area %.0f um2" $cells $scan_flops $area]
+
+# After the tree, clocks are propagated and port budgets count from their
+# mean arrival.
+if {[info exists ::env(CLOCK_TREE)] && $::env(CLOCK_TREE)} {
+    set ::clock_tree_built 1
+}
 
 foreach mode $::env(MODES) {
     lassign [split $mode :] name sdc

@@ -41,20 +41,30 @@ hold at the fast corner. The record of each run is beside this table.
    * - partition placement
      - beam
      - placement
-     - +0.99
+     - +1.65
      - 0
      - +0.07 (ideal clock)
      - not routed
      - not routed
-     - 27,790 cells, 159,786 um2, 500 x 617.44 um
+     - 27,650 cells, 157,740 um2, 500 x 617.44 um
      - ``beam_place.rst``
    * - top placement
      - combiner
      - placement
-     - +0.90
+     - +0.69
      - 0
-     - -0.28 (ideal clock)
+     - +0.11 (ideal clock)
      - not routed
      - not routed
-     - 82,161 cells, 856,773 um2, 3,100 x 1,550 um
+     - 82,946 cells, 865,702 um2, 3,100 x 1,550 um
+     - ``combiner_place.rst``
+   * - top clock tree
+     - combiner
+     - clock tree
+     - +0.42
+     - 0
+     - +0.10
+     - not routed
+     - not routed
+     - 86,436 cells, 923,257 um2
      - ``combiner_place.rst``

@@ -311,6 +311,19 @@ if {$level eq "beam"} {
     }
     result [expr {![llength $wrong]}] south_east_pins "ring, timing and test pins east of the partitions; off: [lrange $wrong 0 4]"
 
+    # output registers (T4) beside the beam pins
+    set far {}
+    set count 0
+    foreach inst [$block getInsts] {
+        if {![string match u_beam_out.* [$inst getName]]} continue
+        incr count
+        if {$core_east - [lindex [origin $inst] 2] > 60.0} {
+            lappend far [$inst getName]
+        }
+    }
+    result [expr {$count > 0 && ![llength $far]}] output_registers \
+        "$count output registers, [llength $far] more than 60 um from the east core edge [lrange $far 0 2]"
+
     set chain_ports 26
     set chain_clocks {clk ring_clk}
 }

@@ -52,18 +52,14 @@ spread [ports_matching {samp_valid samp_first samp_data[*]}] met3 west \
     [expr {$spine_south + 20.0}] [expr {$spine_north - 20.0}]
 
 # beams leave on the east, between the weights SRAM and the codebook
+lassign [beam_span] beam_south beam_north
+spread [ports_matching {beam_valid beam_data[*]}] met3 east $beam_south $beam_north
 foreach item $plan {
     lassign $item inst x y orientation
-    lassign [size_of $inst] width height
     if {[string match *weights* [$inst getName]]} {
         set weights_west $x
-        set beam_south [expr {$y + $height + 20.0}]
-    }
-    if {[string match *codebook* [$inst getName]]} {
-        set beam_north [expr {$y - 20.0}]
     }
 }
-spread [ports_matching {beam_valid beam_data[*]}] met3 east $beam_south $beam_north
 
 # clock and reset enter through the channel at the middle of the partition row
 set partitions {}

@@ -94,3 +94,19 @@ proc spine_span {} {
     }
     return [list $south $north]
 }
+
+# south and north bounds of the beam pins on the east edge, 20 um clear of
+# the weights SRAM and the codebook
+proc beam_span {} {
+    foreach item [macro_plan] {
+        lassign $item inst x y orientation
+        lassign [size_of $inst] width height
+        if {[string match *weights* [$inst getName]]} {
+            set south [expr {$y + $height + 20.0}]
+        }
+        if {[string match *codebook* [$inst getName]]} {
+            set north [expr {$y - 20.0}]
+        }
+    }
+    return [list $south $north]
+}

@@ -1,5 +1,8 @@
 source flow/scan_chains.tcl
 
+# the chains see the output registers where they finally stand
+source flow/combiner/output_registers.tcl
+
 # The partitions' chains pass straight through to their own scan ports. The
 # top's own flops take the ports that are left: the last one for the ring_clk
 # chain and the rest for clk, in strips of equal length.
