@@ -3,6 +3,9 @@
 # and make reruns only what is older than its inputs. After a change to a
 # hook script, clean the stage it belongs to (make beam-clean-place, say) and
 # the flow restarts there.
+# The report, image and check targets read the databases as they stand.
+# Had they depended on the stage targets, any newer RTL file would restart
+# both levels from synthesis under them.
 
 ifndef FLOW_HOME
 $(error FLOW_HOME must name the flow folder of OpenROAD-flow-scripts)
@@ -25,8 +28,8 @@ LEVEL_LEFS = $(SC_LEF)/sky130_fd_sc_hd.tlef $(SC_LEF)/sky130_fd_sc_hd_merged.lef
 
 .PHONY: sram-views beam-synth beam-floorplan beam-place beam-cts beam-route beam-final \
 	beam-abstract beam-report beam-image beam-placed-db \
-	combiner-synth combiner-floorplan combiner-place combiner-cts combiner-report \
-	combiner-image combiner-synth-netlist floorplan-check
+	combiner-synth combiner-floorplan combiner-place combiner-cts combiner-route combiner-final combiner-report \
+	combiner-cts-report combiner-image combiner-synth-netlist floorplan-check
 
 # run-time copies of the SRAM views
 sram-views: build/views/sram/sky130_sram_2kbyte_1rw1r_32x512_8.lef
@@ -66,12 +69,12 @@ $(BEAM_VIEWS)/beam_fast.lib: $(BEAM_RESULTS)/$(BEAM_ABSTRACT_SOURCE).odb flow/be
 	        || { tail -20 $(BEAM_VIEWS)/$$corner.log; exit 1; }; \
 	done
 
-beam-report: beam-place
+beam-report:
 	ODB=$(BEAM_RESULTS)/3_place.odb \
 	MODES="func:constraints/beam_func.sdc shift:constraints/beam_shift.sdc" \
 	    openroad -no_init -no_splash -exit flow/report_placed.tcl | tee build/flow_beam/placed_timing.txt
 
-beam-image: beam-place
+beam-image:
 	ODB=$(BEAM_RESULTS)/3_place.odb BOXES=build/flow_beam/3_place.boxes \
 	    openroad -no_init -no_splash -exit flow/layout_boxes.tcl > /dev/null
 	$(PYTHON_EXE) flow/layout_image.py build/flow_beam/3_place.boxes build/flow_beam/beam_placed.png
@@ -85,26 +88,37 @@ combiner-place: sram-views beam-abstract
 	$(COMBINER_ORFS) place
 combiner-cts: sram-views beam-abstract
 	$(COMBINER_ORFS) cts
+combiner-route: sram-views beam-abstract
+	$(COMBINER_ORFS) route
+combiner-final: sram-views beam-abstract
+	$(COMBINER_ORFS) finish
 combiner-clean-%:
 	$(COMBINER_ORFS) clean_$*
 combiner-synth-netlist:
 	@echo $(COMBINER_RESULTS)/1_2_yosys.v
 
-combiner-report: combiner-place
+combiner-report:
 	ODB=$(COMBINER_RESULTS)/3_place.odb \
 	EXTRA_SLOW_LIBS="$(SRAM_LIBS) $(BEAM_VIEWS)/beam_slow.lib" \
 	EXTRA_FAST_LIBS="$(SRAM_LIBS) $(BEAM_VIEWS)/beam_fast.lib" \
 	MODES="func:constraints/combiner_func.sdc shift:constraints/combiner_shift.sdc bist:constraints/combiner_bist.sdc" \
 	    openroad -no_init -no_splash -exit flow/report_placed.tcl | tee build/flow_combiner/placed_timing.txt
 
-combiner-image: combiner-place
+combiner-cts-report:
+	CLOCK_TREE=1 ODB=$(COMBINER_RESULTS)/4_cts.odb \
+	EXTRA_SLOW_LIBS="$(SRAM_LIBS) $(BEAM_VIEWS)/beam_slow.lib" \
+	EXTRA_FAST_LIBS="$(SRAM_LIBS) $(BEAM_VIEWS)/beam_fast.lib" \
+	MODES="func:constraints/combiner_func.sdc shift:constraints/combiner_shift.sdc bist:constraints/combiner_bist.sdc" \
+	    openroad -no_init -no_splash -exit flow/report_placed.tcl | tee build/flow_combiner/cts_timing.txt
+
+combiner-image:
 	ODB=$(COMBINER_RESULTS)/3_place.odb BOXES=build/flow_combiner/3_place.boxes \
 	    openroad -no_init -no_splash -exit flow/layout_boxes.tcl > /dev/null
 	$(PYTHON_EXE) flow/layout_image.py build/flow_combiner/3_place.boxes build/flow_combiner/combiner_placed.png
 
 # floorplan and scan targets of the placed partition, and of the top once
 # it is placed
-floorplan-check: beam-place
+floorplan-check:
 	LEVEL=beam ODB=$(BEAM_RESULTS)/3_place.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 	if [ -f $(COMBINER_RESULTS)/3_place.odb ]; then \
 	    LEVEL=combiner ODB=$(COMBINER_RESULTS)/3_place.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl; \

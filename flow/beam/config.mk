@@ -45,4 +45,5 @@ export POST_CTS_TCL = flow/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
 
 # routing
-export PRE_GLOBAL_ROUTE_TCL = flow/tie_padding.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(BEAM_FLOW)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = flow/antennas.tcl
