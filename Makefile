@@ -9,6 +9,7 @@ all: cases
 
 include tests/cases.mk
 include flow/flow.mk
+include tests/four_state.mk
 
 # unit checks of each RTL block
 unit:
@@ -21,6 +22,10 @@ bench: cases
 
 ci:
 	bash scripts/ci.sh
+
+# both levels to GDS, sign-off and the checks across the levels; hours
+signoff: cases
+	bash scripts/signoff.sh
 
 clean:
 	rm -rf build/*
