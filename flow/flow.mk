@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HO
 BEAM_ORFS = $(ORFS) DESIGN_CONFIG=flow/beam/config.mk WORK_HOME=build/flow_beam
 BEAM_RESULTS = build/flow_beam/results/sky130hd/beam/base
 BEAM_VIEWS = build/flow_beam/abstract
-BEAM_ABSTRACT_SOURCE ?= 4_cts
+BEAM_ABSTRACT_SOURCE ?= 6_final
 
 COMBINER_ORFS = $(ORFS) DESIGN_CONFIG=flow/combiner/config.mk WORK_HOME=build/flow_combiner BEAM_VIEWS=$(BEAM_VIEWS)
 COMBINER_RESULTS = build/flow_combiner/results/sky130hd/combiner/base
@@ -56,15 +56,17 @@ beam-placed-db:
 
 # One session for each corner, because a view written with several corners
 # loaded gets the slow corner's clock-to-output. The views follow the
-# database of BEAM_ABSTRACT_SOURCE (4_cts, or 3_place to start early).
-BEAM_ABSTRACT_STAGE = $(if $(filter 3_place,$(BEAM_ABSTRACT_SOURCE)),place,cts)
+# database of BEAM_ABSTRACT_SOURCE: 6_final, or 4_cts or 3_place to start
+# the top early.
+BEAM_ABSTRACT_STAGE = $(if $(filter 3_place,$(BEAM_ABSTRACT_SOURCE)),place,$(if $(filter 4_cts,$(BEAM_ABSTRACT_SOURCE)),cts,finish))
+BEAM_EXTRACT = $(if $(filter 6_final,$(BEAM_ABSTRACT_SOURCE)),1,0)
 beam-abstract:
 	$(BEAM_ORFS) $(BEAM_ABSTRACT_STAGE)
 	$(MAKE) --no-print-directory $(BEAM_VIEWS)/beam_fast.lib
 $(BEAM_VIEWS)/beam_fast.lib: $(BEAM_RESULTS)/$(BEAM_ABSTRACT_SOURCE).odb flow/beam/abstract.tcl constraints/beam_func.sdc
 	@mkdir -p $(BEAM_VIEWS)
 	for corner in slow typical fast; do \
-	    ODB=$< CORNER=$$corner OUT_DIR=$(BEAM_VIEWS) \
+	    ODB=$< CORNER=$$corner OUT_DIR=$(BEAM_VIEWS) EXTRACT=$(BEAM_EXTRACT) \
 	        openroad -no_init -no_splash -exit flow/beam/abstract.tcl > $(BEAM_VIEWS)/$$corner.log 2>&1 \
 	        || { tail -20 $(BEAM_VIEWS)/$$corner.log; exit 1; }; \
 	done

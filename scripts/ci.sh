@@ -49,8 +49,9 @@ step beam-bench signoff_step signoff/beam.toml "$out/beam.bench" --only lock,des
 step beam-place make --no-print-directory beam-place
 step beam-early signoff_step signoff/beam.toml "$out/beam.early" --early "$(make --no-print-directory -s beam-placed-db)"
 
-# the top's constraints on its synthesized netlist
-step combiner-synth make --no-print-directory combiner-synth
+# the top's constraints on its synthesized netlist, with the partition's
+# views from its placed database
+step combiner-synth make --no-print-directory combiner-synth BEAM_ABSTRACT_SOURCE=3_place
 step combiner-early signoff_step signoff/combiner.toml "$out/combiner.early" --early "$(make --no-print-directory -s combiner-synth-netlist)"
 
 # floorplan and scan targets of the placed partition and the flow settings

@@ -1,5 +1,5 @@
 # Timing view and LEF of the placed or routed partition, for the top:
-#   openroad -exit flow/beam/abstract.tcl   (with ODB, SPEF, CORNER and OUT_DIR)
+#   openroad -exit flow/beam/abstract.tcl   (with ODB, CORNER, OUT_DIR and EXTRACT)
 # Each corner is written in a session of its own, because with several
 # corners loaded every view gets the slow clock-to-output.
 
@@ -28,8 +28,14 @@ set ::clock_tree_built 1
 read_sdc $sdc
 unset_case_analysis [get_ports {test_mode scan_en}]
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
-if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
-    read_spef $::env(SPEF)
+# A routed database is extracted with the rules of its corner, a placed one
+# gets placement estimates.
+set rules {slow max typical nom fast min}
+if {[info exists ::env(EXTRACT)] && $::env(EXTRACT)} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.[dict get $rules $corner].calibre
+    write_spef $::env(OUT_DIR)/beam_$corner.spef
+    read_spef $::env(OUT_DIR)/beam_$corner.spef
 } else {
     estimate_parasitics -placement
 }

@@ -16,6 +16,10 @@ export ADDITIONAL_LEFS = $(SRAM_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
 SRAM_LIBS = $(SRAM_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
     $(SRAM_VIEWS)/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
 export ADDITIONAL_LIBS = $(SRAM_LIBS) $(BEAM_VIEWS)/beam_typical.lib
+SRAM_GDS_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds
+export ADDITIONAL_GDS = $(SRAM_GDS_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8.gds \
+    $(SRAM_GDS_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8.gds \
+    build/flow_beam/results/sky130hd/beam/base/6_final.gds
 
 # corners
 # The SRAMs have a typical view only, which serves both corners.
