@@ -126,13 +126,13 @@ output comes from a register.
      - scan shift enable
    * - ``scan_in``
      - in
-     - 33
+     - 50
      - ``clk``, ``ring_clk``
      - south
      - scan chain inputs
    * - ``scan_out``
      - out
-     - 33
+     - 50
      - ``clk``, ``ring_clk``
      - south
      - scan chain outputs
