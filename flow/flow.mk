@@ -125,3 +125,10 @@ floorplan-check:
 	if [ -f $(COMBINER_RESULTS)/3_place.odb ]; then \
 	    LEVEL=combiner ODB=$(COMBINER_RESULTS)/3_place.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl; \
 	fi
+
+# pictures of the routed layouts, metals and vias
+LYP = $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyp
+beam-routed-image:
+	$(PYTHON_EXE) flow/gds_image.py $(BEAM_RESULTS)/6_final.gds $(LYP) build/flow_beam/beam_routed.png
+combiner-routed-image:
+	$(PYTHON_EXE) flow/gds_image.py $(COMBINER_RESULTS)/6_final.gds $(LYP) build/flow_combiner/combiner_routed.png

@@ -16,7 +16,8 @@ proc core_net_of_input {port} {
     if {[llength $loads] == 0} {
         set buffer [port_buffer $bterm]
         [input_iterm $buffer] connect $net
-        set inner [odb::dbNet_create [ord::get_db_block] [$buffer getName]]
+        # a net may not share its name with an instance in the netlist
+        set inner [odb::dbNet_create [ord::get_db_block] [$buffer getName]_out]
         [output_iterm $buffer] connect $inner
         return $inner
     }

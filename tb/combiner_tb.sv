@@ -180,6 +180,15 @@ module combiner_tb;
 
     task automatic load_cases;
         string base;
+        integer k;
+
+        // The point lists end at the first empty entry, so every entry is
+        // cleared before the files are read.
+        for (k = 0; k < 64; k = k + 1)
+            beam_points[k] = '0;
+        for (k = 0; k < 16; k = k + 1)
+            vector_points[k] = '0;
+
         base = {"tests/cases/", test_name};
         $readmemh({base, "_plan.hex"}, plan);
         $readmemh({base, "_scenes.hex"}, scenes);
