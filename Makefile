@@ -10,6 +10,7 @@ all: cases
 include tests/cases.mk
 include flow/flow.mk
 include tests/four_state.mk
+include tests/scan_shift.mk
 
 # unit checks of each RTL block
 unit:

@@ -32,6 +32,14 @@ hold = { scan_en = 0, test_mode = 0 }
 stage = "layout"
 reason = "scan flops are swapped in after floorplanning and stitched after global placement"
 
+# The partition's clock is gated at the top and its reset comes synchronised,
+# so nothing inside reads test_mode. The port stays in the partition's test
+# interface of the plan.
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "no clock gate or reset synchroniser inside the partition; the port completes the planned test interface"
+
 # rst_n is the top's synchronised core reset, which clears every register
 # here. Its release is timed at the top, into the partition's view.
 [[crossing]]

@@ -399,7 +399,7 @@ module combiner_tb;
     integer     last_beam_cycle;
     reg [127:0] last_beam_data;
     reg         hold_valid;
-    reg         monitor_on;
+    reg         monitor_on = 1'b0;
     integer     symbol_index;
     integer     symbol_beams [0:1023];
     reg [1:0]   symbol_slot [0:1023];
@@ -1880,7 +1880,7 @@ module combiner_tb;
     endtask
 
     // ring reset while the core runs on
-    reg ring_reset_watch;
+    reg ring_reset_watch = 1'b0;
 
     always @(negedge ring_clk)
         if (ring_reset_watch && !ring_rst_n && ring_out_valid !== 1'b0)
