@@ -68,3 +68,23 @@ hold at the fast corner. The record of each run is beside this table.
      - not routed
      - 86,436 cells, 923,257 um2
      - ``combiner_place.rst``
+   * - partition route, run 1
+     - beam
+     - GDS, sign-off
+     - +0.66 (flow)
+     - 0
+     - +0.09 (flow)
+     - 0
+     - 0
+     - 169,588 um2 with taps and diodes
+     - ``beam_route.rst``
+   * - partition route, run 2
+     - beam
+     - GDS, sign-off
+     - +0.95
+     - 0
+     - +0.08
+     - 0
+     - 0
+     - 27,067 cells, 164,660 um2
+     - ``beam_route.rst``
