@@ -41,9 +41,12 @@ step cases make --no-print-directory cases-check
 # unit tests of the RTL blocks
 step unit make --no-print-directory unit
 
-# lock, design and bench at both levels
-step combiner-bench signoff_step signoff/combiner.toml "$out/combiner.bench" --only lock,design,bench,mutants
-step beam-bench signoff_step signoff/beam.toml "$out/beam.bench" --only lock,design,bench,mutants
+# lock, design, bench, mutants and coverage at both levels
+step combiner-bench signoff_step signoff/combiner.toml "$out/combiner.bench" --only lock,design,bench,mutants,coverage
+step beam-bench signoff_step signoff/beam.toml "$out/beam.bench" --only lock,design,bench,mutants,coverage
+
+# no control output unknown after reset
+step four-state make --no-print-directory four-state
 
 # the partition through global placement, and its constraints on that database
 step beam-place make --no-print-directory beam-place

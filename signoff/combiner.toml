@@ -116,8 +116,8 @@ reason = "asserted asynchronously, released through reset_sync in its own domain
 # The grid is fed at both ends of each met5 strap, on the west and east die
 # edges. Written by flow/combiner/power_sources.tcl from the floorplan.
 [power]
-sources.VDD = [["met5", 1.0, 1517.76], ["met5", 3099.0, 1517.76], ["met5", 1.0, 1490.56], ["met5", 3099.0, 1490.56], ["met5", 1.0, 1463.36], ["met5", 3099.0, 1463.36], ["met5", 1.0, 1436.16], ["met5", 3099.0, 1436.16], ["met5", 1.0, 1408.96], ["met5", 3099.0, 1408.96], ["met5", 1.0, 1381.76], ["met5", 3099.0, 1381.76], ["met5", 1.0, 1354.56], ["met5", 3099.0, 1354.56], ["met5", 1.0, 1327.36], ["met5", 3099.0, 1327.36], ["met5", 1.0, 1300.16], ["met5", 3099.0, 1300.16], ["met5", 1.0, 1272.96], ["met5", 3099.0, 1272.96], ["met5", 1.0, 1245.76], ["met5", 3099.0, 1245.76], ["met5", 1.0, 1218.56], ["met5", 3099.0, 1218.56], ["met5", 1.0, 1191.36], ["met5", 3099.0, 1191.36], ["met5", 1.0, 1164.16], ["met5", 3099.0, 1164.16], ["met5", 1.0, 1136.96], ["met5", 3099.0, 1136.96], ["met5", 1.0, 1109.76], ["met5", 3099.0, 1109.76], ["met5", 1.0, 1082.56], ["met5", 3099.0, 1082.56], ["met5", 1.0, 1055.36], ["met5", 3099.0, 1055.36], ["met5", 1.0, 1028.16], ["met5", 3099.0, 1028.16], ["met5", 1.0, 1000.96], ["met5", 3099.0, 1000.96], ["met5", 1.0, 973.76], ["met5", 3099.0, 973.76], ["met5", 1.0, 946.56], ["met5", 3099.0, 946.56], ["met5", 1.0, 919.36], ["met5", 3099.0, 919.36], ["met5", 1.0, 892.16], ["met5", 3099.0, 892.16], ["met5", 1.0, 864.96], ["met5", 3099.0, 864.96], ["met5", 1.0, 837.76], ["met5", 3099.0, 837.76], ["met5", 1.0, 810.56], ["met5", 3099.0, 810.56], ["met5", 1.0, 783.36], ["met5", 3099.0, 783.36], ["met5", 1.0, 756.16], ["met5", 3099.0, 756.16], ["met5", 1.0, 728.96], ["met5", 3099.0, 728.96], ["met5", 1.0, 701.76], ["met5", 3099.0, 701.76], ["met5", 1.0, 674.56], ["met5", 3099.0, 674.56], ["met5", 1.0, 647.36], ["met5", 3099.0, 647.36], ["met5", 1.0, 620.16], ["met5", 3099.0, 620.16], ["met5", 1.0, 592.96], ["met5", 3099.0, 592.96], ["met5", 1.0, 565.76], ["met5", 3099.0, 565.76], ["met5", 1.0, 538.56], ["met5", 3099.0, 538.56], ["met5", 1.0, 511.36], ["met5", 3099.0, 511.36], ["met5", 1.0, 484.16], ["met5", 3099.0, 484.16], ["met5", 1.0, 456.96], ["met5", 3099.0, 456.96], ["met5", 1.0, 429.76], ["met5", 3099.0, 429.76], ["met5", 1.0, 402.56], ["met5", 3099.0, 402.56], ["met5", 1.0, 375.36], ["met5", 3099.0, 375.36], ["met5", 1.0, 348.16], ["met5", 3099.0, 348.16], ["met5", 1.0, 320.96], ["met5", 3099.0, 320.96], ["met5", 1.0, 293.76], ["met5", 3099.0, 293.76], ["met5", 1.0, 266.56], ["met5", 3099.0, 266.56], ["met5", 1.0, 239.36], ["met5", 3099.0, 239.36], ["met5", 1.0, 212.16], ["met5", 3099.0, 212.16], ["met5", 1.0, 184.96], ["met5", 3099.0, 184.96], ["met5", 1.0, 157.76], ["met5", 3099.0, 157.76], ["met5", 1.0, 130.56], ["met5", 3099.0, 130.56], ["met5", 1.0, 103.36], ["met5", 3099.0, 103.36], ["met5", 1.0, 76.16], ["met5", 3099.0, 76.16], ["met5", 1.0, 48.96], ["met5", 3099.0, 48.96]]
-sources.VSS = [["met5", 1.0, 1504.16], ["met5", 3099.0, 1504.16], ["met5", 1.0, 1476.96], ["met5", 3099.0, 1476.96], ["met5", 1.0, 1449.76], ["met5", 3099.0, 1449.76], ["met5", 1.0, 1422.56], ["met5", 3099.0, 1422.56], ["met5", 1.0, 1395.36], ["met5", 3099.0, 1395.36], ["met5", 1.0, 1368.16], ["met5", 3099.0, 1368.16], ["met5", 1.0, 1340.96], ["met5", 3099.0, 1340.96], ["met5", 1.0, 1313.76], ["met5", 3099.0, 1313.76], ["met5", 1.0, 1286.56], ["met5", 3099.0, 1286.56], ["met5", 1.0, 1259.36], ["met5", 3099.0, 1259.36], ["met5", 1.0, 1232.16], ["met5", 3099.0, 1232.16], ["met5", 1.0, 1204.96], ["met5", 3099.0, 1204.96], ["met5", 1.0, 1177.76], ["met5", 3099.0, 1177.76], ["met5", 1.0, 1150.56], ["met5", 3099.0, 1150.56], ["met5", 1.0, 1123.36], ["met5", 3099.0, 1123.36], ["met5", 1.0, 1096.16], ["met5", 3099.0, 1096.16], ["met5", 1.0, 1068.96], ["met5", 3099.0, 1068.96], ["met5", 1.0, 1041.76], ["met5", 3099.0, 1041.76], ["met5", 1.0, 1014.56], ["met5", 3099.0, 1014.56], ["met5", 1.0, 987.36], ["met5", 3099.0, 987.36], ["met5", 1.0, 960.16], ["met5", 3099.0, 960.16], ["met5", 1.0, 932.96], ["met5", 3099.0, 932.96], ["met5", 1.0, 905.76], ["met5", 3099.0, 905.76], ["met5", 1.0, 878.56], ["met5", 3099.0, 878.56], ["met5", 1.0, 851.36], ["met5", 3099.0, 851.36], ["met5", 1.0, 824.16], ["met5", 3099.0, 824.16], ["met5", 1.0, 796.96], ["met5", 3099.0, 796.96], ["met5", 1.0, 769.76], ["met5", 3099.0, 769.76], ["met5", 1.0, 742.56], ["met5", 3099.0, 742.56], ["met5", 1.0, 715.36], ["met5", 3099.0, 715.36], ["met5", 1.0, 688.16], ["met5", 3099.0, 688.16], ["met5", 1.0, 660.96], ["met5", 3099.0, 660.96], ["met5", 1.0, 633.76], ["met5", 3099.0, 633.76], ["met5", 1.0, 606.56], ["met5", 3099.0, 606.56], ["met5", 1.0, 579.36], ["met5", 3099.0, 579.36], ["met5", 1.0, 552.16], ["met5", 3099.0, 552.16], ["met5", 1.0, 524.96], ["met5", 3099.0, 524.96], ["met5", 1.0, 497.76], ["met5", 3099.0, 497.76], ["met5", 1.0, 470.56], ["met5", 3099.0, 470.56], ["met5", 1.0, 443.36], ["met5", 3099.0, 443.36], ["met5", 1.0, 416.16], ["met5", 3099.0, 416.16], ["met5", 1.0, 388.96], ["met5", 3099.0, 388.96], ["met5", 1.0, 361.76], ["met5", 3099.0, 361.76], ["met5", 1.0, 334.56], ["met5", 3099.0, 334.56], ["met5", 1.0, 307.36], ["met5", 3099.0, 307.36], ["met5", 1.0, 280.16], ["met5", 3099.0, 280.16], ["met5", 1.0, 252.96], ["met5", 3099.0, 252.96], ["met5", 1.0, 225.76], ["met5", 3099.0, 225.76], ["met5", 1.0, 198.56], ["met5", 3099.0, 198.56], ["met5", 1.0, 171.36], ["met5", 3099.0, 171.36], ["met5", 1.0, 144.16], ["met5", 3099.0, 144.16], ["met5", 1.0, 116.96], ["met5", 3099.0, 116.96], ["met5", 1.0, 89.76], ["met5", 3099.0, 89.76], ["met5", 1.0, 62.56], ["met5", 3099.0, 62.56], ["met5", 1.0, 35.36], ["met5", 3099.0, 35.36]]
+sources.VDD = [["met5", 1.0, 1708.16], ["met5", 3499.0, 1708.16], ["met5", 1.0, 1680.96], ["met5", 3499.0, 1680.96], ["met5", 1.0, 1653.76], ["met5", 3499.0, 1653.76], ["met5", 1.0, 1626.56], ["met5", 3499.0, 1626.56], ["met5", 1.0, 1599.36], ["met5", 3499.0, 1599.36], ["met5", 1.0, 1572.16], ["met5", 3499.0, 1572.16], ["met5", 1.0, 1544.96], ["met5", 3499.0, 1544.96], ["met5", 1.0, 1517.76], ["met5", 3499.0, 1517.76], ["met5", 1.0, 1490.56], ["met5", 3499.0, 1490.56], ["met5", 1.0, 1463.36], ["met5", 3499.0, 1463.36], ["met5", 1.0, 1436.16], ["met5", 3499.0, 1436.16], ["met5", 1.0, 1408.96], ["met5", 3499.0, 1408.96], ["met5", 1.0, 1381.76], ["met5", 3499.0, 1381.76], ["met5", 1.0, 1354.56], ["met5", 3499.0, 1354.56], ["met5", 1.0, 1327.36], ["met5", 3499.0, 1327.36], ["met5", 1.0, 1300.16], ["met5", 3499.0, 1300.16], ["met5", 1.0, 1272.96], ["met5", 3499.0, 1272.96], ["met5", 1.0, 1245.76], ["met5", 3499.0, 1245.76], ["met5", 1.0, 1218.56], ["met5", 3499.0, 1218.56], ["met5", 1.0, 1191.36], ["met5", 3499.0, 1191.36], ["met5", 1.0, 1164.16], ["met5", 3499.0, 1164.16], ["met5", 1.0, 1136.96], ["met5", 3499.0, 1136.96], ["met5", 1.0, 1109.76], ["met5", 3499.0, 1109.76], ["met5", 1.0, 1082.56], ["met5", 3499.0, 1082.56], ["met5", 1.0, 1055.36], ["met5", 3499.0, 1055.36], ["met5", 1.0, 1028.16], ["met5", 3499.0, 1028.16], ["met5", 1.0, 1000.96], ["met5", 3499.0, 1000.96], ["met5", 1.0, 973.76], ["met5", 3499.0, 973.76], ["met5", 1.0, 946.56], ["met5", 3499.0, 946.56], ["met5", 1.0, 919.36], ["met5", 3499.0, 919.36], ["met5", 1.0, 892.16], ["met5", 3499.0, 892.16], ["met5", 1.0, 864.96], ["met5", 3499.0, 864.96], ["met5", 1.0, 837.76], ["met5", 3499.0, 837.76], ["met5", 1.0, 810.56], ["met5", 3499.0, 810.56], ["met5", 1.0, 783.36], ["met5", 3499.0, 783.36], ["met5", 1.0, 756.16], ["met5", 3499.0, 756.16], ["met5", 1.0, 728.96], ["met5", 3499.0, 728.96], ["met5", 1.0, 701.76], ["met5", 3499.0, 701.76], ["met5", 1.0, 674.56], ["met5", 3499.0, 674.56], ["met5", 1.0, 647.36], ["met5", 3499.0, 647.36], ["met5", 1.0, 620.16], ["met5", 3499.0, 620.16], ["met5", 1.0, 592.96], ["met5", 3499.0, 592.96], ["met5", 1.0, 565.76], ["met5", 3499.0, 565.76], ["met5", 1.0, 538.56], ["met5", 3499.0, 538.56], ["met5", 1.0, 511.36], ["met5", 3499.0, 511.36], ["met5", 1.0, 484.16], ["met5", 3499.0, 484.16], ["met5", 1.0, 456.96], ["met5", 3499.0, 456.96], ["met5", 1.0, 429.76], ["met5", 3499.0, 429.76], ["met5", 1.0, 402.56], ["met5", 3499.0, 402.56], ["met5", 1.0, 375.36], ["met5", 3499.0, 375.36], ["met5", 1.0, 348.16], ["met5", 3499.0, 348.16], ["met5", 1.0, 320.96], ["met5", 3499.0, 320.96], ["met5", 1.0, 293.76], ["met5", 3499.0, 293.76], ["met5", 1.0, 266.56], ["met5", 3499.0, 266.56], ["met5", 1.0, 239.36], ["met5", 3499.0, 239.36], ["met5", 1.0, 212.16], ["met5", 3499.0, 212.16], ["met5", 1.0, 184.96], ["met5", 3499.0, 184.96], ["met5", 1.0, 157.76], ["met5", 3499.0, 157.76], ["met5", 1.0, 130.56], ["met5", 3499.0, 130.56], ["met5", 1.0, 103.36], ["met5", 3499.0, 103.36], ["met5", 1.0, 76.16], ["met5", 3499.0, 76.16], ["met5", 1.0, 48.96], ["met5", 3499.0, 48.96]]
+sources.VSS = [["met5", 1.0, 1721.76], ["met5", 3499.0, 1721.76], ["met5", 1.0, 1694.56], ["met5", 3499.0, 1694.56], ["met5", 1.0, 1667.36], ["met5", 3499.0, 1667.36], ["met5", 1.0, 1640.16], ["met5", 3499.0, 1640.16], ["met5", 1.0, 1612.96], ["met5", 3499.0, 1612.96], ["met5", 1.0, 1585.76], ["met5", 3499.0, 1585.76], ["met5", 1.0, 1558.56], ["met5", 3499.0, 1558.56], ["met5", 1.0, 1531.36], ["met5", 3499.0, 1531.36], ["met5", 1.0, 1504.16], ["met5", 3499.0, 1504.16], ["met5", 1.0, 1476.96], ["met5", 3499.0, 1476.96], ["met5", 1.0, 1449.76], ["met5", 3499.0, 1449.76], ["met5", 1.0, 1422.56], ["met5", 3499.0, 1422.56], ["met5", 1.0, 1395.36], ["met5", 3499.0, 1395.36], ["met5", 1.0, 1368.16], ["met5", 3499.0, 1368.16], ["met5", 1.0, 1340.96], ["met5", 3499.0, 1340.96], ["met5", 1.0, 1313.76], ["met5", 3499.0, 1313.76], ["met5", 1.0, 1286.56], ["met5", 3499.0, 1286.56], ["met5", 1.0, 1259.36], ["met5", 3499.0, 1259.36], ["met5", 1.0, 1232.16], ["met5", 3499.0, 1232.16], ["met5", 1.0, 1204.96], ["met5", 3499.0, 1204.96], ["met5", 1.0, 1177.76], ["met5", 3499.0, 1177.76], ["met5", 1.0, 1150.56], ["met5", 3499.0, 1150.56], ["met5", 1.0, 1123.36], ["met5", 3499.0, 1123.36], ["met5", 1.0, 1096.16], ["met5", 3499.0, 1096.16], ["met5", 1.0, 1068.96], ["met5", 3499.0, 1068.96], ["met5", 1.0, 1041.76], ["met5", 3499.0, 1041.76], ["met5", 1.0, 1014.56], ["met5", 3499.0, 1014.56], ["met5", 1.0, 987.36], ["met5", 3499.0, 987.36], ["met5", 1.0, 960.16], ["met5", 3499.0, 960.16], ["met5", 1.0, 932.96], ["met5", 3499.0, 932.96], ["met5", 1.0, 905.76], ["met5", 3499.0, 905.76], ["met5", 1.0, 878.56], ["met5", 3499.0, 878.56], ["met5", 1.0, 851.36], ["met5", 3499.0, 851.36], ["met5", 1.0, 824.16], ["met5", 3499.0, 824.16], ["met5", 1.0, 796.96], ["met5", 3499.0, 796.96], ["met5", 1.0, 769.76], ["met5", 3499.0, 769.76], ["met5", 1.0, 742.56], ["met5", 3499.0, 742.56], ["met5", 1.0, 715.36], ["met5", 3499.0, 715.36], ["met5", 1.0, 688.16], ["met5", 3499.0, 688.16], ["met5", 1.0, 660.96], ["met5", 3499.0, 660.96], ["met5", 1.0, 633.76], ["met5", 3499.0, 633.76], ["met5", 1.0, 606.56], ["met5", 3499.0, 606.56], ["met5", 1.0, 579.36], ["met5", 3499.0, 579.36], ["met5", 1.0, 552.16], ["met5", 3499.0, 552.16], ["met5", 1.0, 524.96], ["met5", 3499.0, 524.96], ["met5", 1.0, 497.76], ["met5", 3499.0, 497.76], ["met5", 1.0, 470.56], ["met5", 3499.0, 470.56], ["met5", 1.0, 443.36], ["met5", 3499.0, 443.36], ["met5", 1.0, 416.16], ["met5", 3499.0, 416.16], ["met5", 1.0, 388.96], ["met5", 3499.0, 388.96], ["met5", 1.0, 361.76], ["met5", 3499.0, 361.76], ["met5", 1.0, 334.56], ["met5", 3499.0, 334.56], ["met5", 1.0, 307.36], ["met5", 3499.0, 307.36], ["met5", 1.0, 280.16], ["met5", 3499.0, 280.16], ["met5", 1.0, 252.96], ["met5", 3499.0, 252.96], ["met5", 1.0, 225.76], ["met5", 3499.0, 225.76], ["met5", 1.0, 198.56], ["met5", 3499.0, 198.56], ["met5", 1.0, 171.36], ["met5", 3499.0, 171.36], ["met5", 1.0, 144.16], ["met5", 3499.0, 144.16], ["met5", 1.0, 116.96], ["met5", 3499.0, 116.96], ["met5", 1.0, 89.76], ["met5", 3499.0, 89.76], ["met5", 1.0, 62.56], ["met5", 3499.0, 62.56], ["met5", 1.0, 35.36], ["met5", 3499.0, 35.36]]
 
 [files]
 synth = "build/flow_combiner/results/sky130hd/combiner/base/1_2_yosys.v"
