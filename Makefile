@@ -11,6 +11,7 @@ include tests/cases.mk
 include flow/flow.mk
 include tests/four_state.mk
 include tests/scan_shift.mk
+include tests/idle_power.mk
 
 # unit checks of each RTL block
 unit:

@@ -42,7 +42,7 @@ step combiner-signoff signoff run signoff/combiner.toml --out "$out/combiner"
 step scan-shift make --no-print-directory scan-shift
 step flat-timing make --no-print-directory flat-timing
 step four-state make --no-print-directory four-state
-step idle-power make --no-print-directory idle-power
+step idle-power make --no-print-directory idle-power IDLE_POWER_STAGE=final
 
 echo "signoff summary: ${failures[*]:-none failed}"
 echo "$passed passed, $failed failed"
