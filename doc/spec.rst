@@ -608,7 +608,10 @@ and never exceed 600 flops, with 550 as the planning limit. Each partition has
 six chains on ``scan_in[5:0]`` and ``scan_out[5:0]`` at its north edge. The top's scan ports are 50 bits wide, fixed at the first synthesis from its
 flop count of about 13,700 on ``clk``: bits 0 to 23 pass the partitions'
 chains through the top, bits 24 to 48 are 25 ``clk`` chains and bit 49 is the
-``ring_clk`` chain. No chain ends on the first stage of a synchronizer.
+``ring_clk`` chain. No chain ends on the first stage of a synchronizer. The
+frozen RTL has 13,880 flops on ``clk``, so its 25 chains hold 555 or 556
+flops each, over the planning limit of 550 and under the limit of 600, and
+the ``ring_clk`` chain holds 138. Each partition chain holds 194 or 195.
 
 Budgets
 -------
@@ -664,11 +667,22 @@ met1 to met4 and the top met1 to met5. The partition outline is fixed at RTL fre
      - 149,034 um2 of synthesized cells at 50% in a core 500 um wide, 223
        rows of 2.72 um
    * - die
-     - 3,100 x 1,550 um, core margin 20 um
+     - 3,500 x 1,750 um, core margin 20 um
      - the partition row (4 x 500 um and three 30 um channels from core x =
        20 um) and the weights SRAM east of it; the north SRAM row (2,709 um);
-       the top's 0.76e6 um2 of cells with scan, buffers and the tree at about
-       half of the free core of 2.15e6 um2, in the 2:1 shape
+       a spine of 629 um between the two rows for the top's 0.93e6 um2 of
+       placed cells, at 27% of the free core of 3.44e6 um2, in the 2:1 shape
 
 The plan's die of 2,840 x 1,420 um held only 1.39e6 um2 of free core, and the
-first top synthesis (1.30e6 um2 of cells) did not fit in it.
+first top synthesis (1.30e6 um2 of cells) did not fit in it. A die of 3,100 x
+1,550 um held the placed top, but its spine was 413 um high and the cells
+stood at about 60% in it. The wide buses between the QR array's cells, the
+factor copy and the solver then overflowed global routing, most of all where
+the QR array meets the solver, and the router spilled wires over the macros.
+The spine's height sets how many horizontal tracks cross it, so the die grew
+in its 2:1 shape until global routing had no overflow.
+
+The RTL is frozen at commit d1fc546. The partition outline is fixed at 500 x
+617.44 um from 50% utilization of the partition's synthesized cells at that
+commit, and the die is 3,500 x 1,750 um. After the freeze an RTL change needs
+a reason from a report, a review or a failing test.

@@ -45,8 +45,8 @@ export ADDER_MAP_FILE =
 export ABC_CLOCK_PERIOD_IN_PS = 6500
 
 # floorplan
-export DIE_AREA = 0 0 3100 1550
-export CORE_AREA = 20 20 3080 1530
+export DIE_AREA = 0 0 3500 1750
+export CORE_AREA = 20 20 3480 1730
 export FOOTPRINT_TCL = $(COMBINER_FLOW)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(COMBINER_FLOW)/macros.tcl
 export POST_FLOORPLAN_TCL = $(COMBINER_FLOW)/scan_replace.tcl
@@ -58,7 +58,9 @@ export MAX_ROUTING_LAYER = met5
 # over half the tiles read as overflowed whatever it does. Its routability
 # mode then packed cells to 0.8 and legalization failed west of the first
 # window SRAM.
-export PLACE_DENSITY = 0.55
+# At 0.55 the cells stood at about 60% in the spine and the wide buses of
+# the QR array overflowed global routing.
+export PLACE_DENSITY = 0.40
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(COMBINER_FLOW)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(COMBINER_FLOW)/place_repair.tcl
