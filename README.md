@@ -9,10 +9,12 @@ interference covariance, a triangular solver that turns each beam's steering
 vector into MVDR weights once per symbol, the codebook and weights SRAMs,
 memory BIST, scan and a register ring.
 
-![placed top](runs/combiner_placed.png)
+![routed partition](runs/beam_routed.png)
 
-The design is not signed off. It is placed at both levels; clock trees,
-routing, GDS and the full sign-off run are open (see Status).
+The design is not signed off. The `beam` partition is routed and gives
+SIGNOFF PASS. The top is being taken to GDS on a die of 3,500 x 1,750 um;
+its full sign-off run is open (see Status). The RTL is frozen at commit
+d1fc546, with the partition outline 500 x 617.44 um.
 
 ## Targets and results
 
@@ -22,12 +24,17 @@ routing, GDS and the full sign-off run are open (see Status).
 | latency, last beat to beam sample | 11 cycles | 10 | bench `test=workload`, commit d1fc546 |
 | QR snapshot interval x rotation cells | 768 | 340 x 2 = 680 | bench `test=workload`, commit d1fc546 |
 | BIST run | under 30,000 cycles | 8,195 | bench `test=bist`, commit d1fc546 |
-| partition placed setup slack, ss | not below -0.65 ns at placement | +0.99 ns (commit 1b6d185) | `runs/beam_place.rst` |
-| top placed setup slack, ss | not below -0.65 ns at placement | +0.90 ns (commit d1fc546) | `runs/combiner_place.rst` |
-| setup and hold, every mode, ss and ff, extracted | no negative slack | open | not routed |
-| static IR drop | 2% top, 1% partition | open | not routed |
-| idle power in a downlink slot | 15% of full load | open | not measured |
-| top's own cells (size check) | 54,000 (1.5 x the locked 36,000) | about 70,000 synthesized, 82,161 placed | `runs/first_synthesis.rst`, `runs/combiner_place.rst` |
+| partition setup and hold, every mode, ss, tt and ff, extracted | no negative slack | +0.95 ns setup, +0.08 ns hold | `signoff run signoff/beam.toml`, commit 4a45482 (`runs/beam_route.rst`) |
+| partition static IR drop | 1% | 0.006% | same run |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS | same run |
+| top setup and hold, every mode, ss and ff, extracted | no negative slack | open | top routing in progress (`runs/combiner_route.rst`) |
+| top static IR drop | 2% | open | not routed |
+| flat timing across both levels | no negative slack | open | `make flat-timing` not yet run on routed databases |
+| scan shift through every chain | every chain | 56 chains pass (6 in the partition, 50 at the top) | `make scan-shift`, routed partition and the top's clock tree of run H, commit a5cf0ce |
+| no control output unknown after reset | none | 0 of 52 bits | `make four-state`, commit 0873218 |
+| idle power in a downlink slot | 15% of full load | open (the script fails: the top's cells get no simulated activity) | `make idle-power`, commit f25a247 |
+| coverage, lines and branches | 90% | 99.0% and 98.3% (top), passes at the partition | `signoff --only coverage`, commit b1a5627 |
+| top's own cells (size check) | 54,000 (1.5 x the locked 36,000) | 72,786 at synthesis | `signoff --only size`, commit 75511ed |
 
 ## Documents
 
@@ -41,29 +48,35 @@ routing, GDS and the full sign-off run are open (see Status).
 ## Using it
 
 The tools are those installed on the machine: OpenROAD-flow-scripts
-(`$FLOW_HOME`), OpenROAD, Yosys, Verilator, Icarus Verilog, Python 3 with
-NumPy, and the machine's `signoff` command, which is the project's sign-off
-and is not part of this repository.
+(`$FLOW_HOME`), OpenROAD and OpenSTA, Yosys, Verilator, Icarus Verilog,
+KLayout's Python module (`$PYTHON_EXE`), Python 3 with NumPy, and the
+machine's `signoff` command, which is the project's sign-off and is not part
+of this repository.
 
 | command | what it does |
 |---|---|
 | `make ci` | the checks run on every landing; this is the test command |
+| `make signoff` | both levels from RTL to GDS, `signoff` at each, then the scripts below; hours |
 | `make unit` | unit tests of the RTL blocks |
 | `make cases` | regenerates the testbench's stimulus and expected values from the model |
 | `make bench` | `signoff` lock, design and bench at both levels |
-| `make beam-place`, `make combiner-place` | the flow of each level through placement |
-| `make beam-abstract` | the partition's LEF and one Liberty view for each corner |
-| `make floorplan-check` | holds the placed partition and the flow settings to the floorplan and scan targets |
+| `make beam-final`, `make combiner-final` | the flow of each level to GDS |
+| `make beam-abstract` | the partition's LEF and one Liberty view for each corner, one session a corner |
+| `make floorplan-check` | holds the placed levels and the flow settings to the floorplan and scan targets |
+| `make scan-shift` | shifts a pattern through every scan chain of both levels' routed netlists |
+| `make flat-timing` | timing across both levels' routed netlists and parasitics, every mode, ss and ff |
+| `make four-state` | Icarus run of the top RTL; no control output may be unknown after reset |
+| `make idle-power` | standard-cell power in a downlink and an uplink window of the workload, and their ratio |
 
 `make ci` runs, in order: the cases check, the unit tests, `signoff` lock,
-design and bench at both levels (with the partition's mutants), the
-partition's flow through placement and `signoff --early` on it, the top's
-synthesis and `signoff --early` on its netlist, and the floorplan check. It
-ends with a line `N passed, M failed`.
+design, bench, mutants and coverage at both levels, the four-state check,
+the partition's flow through placement and `signoff --early` on it, the
+top's synthesis and `signoff --early` on its netlist, and the floorplan
+check. It ends with a line `N passed, M failed`.
 
 ## Status
 
-Figures come from commit d1fc546 unless a row names another.
+Figures come from the commits that the table names.
 
 Closed:
 
@@ -71,23 +84,28 @@ Closed:
   cases answered in the specification.
 - Reference model (bit-exact arithmetic, factor, solver, partition) and its
   case generator.
-- RTL of every unit at full size, with unit tests; `ROT_CELLS` is 2.
-- Top-level testbench: all twelve runs pass on the RTL in `signoff`.
-- Both levels placed on the designed floorplan.
+- RTL of every unit at full size, with unit tests; `ROT_CELLS` is 2. RTL
+  freeze at commit d1fc546.
+- Top-level testbench: all twelve runs pass on the RTL in `signoff`, and on
+  the partition's synthesized and routed netlists from every start.
+- The partition from RTL to GDS, with SIGNOFF PASS.
+- Scan-shift simulation, four-state check and coverage.
 
 Open (each also in `signoff/pending` where `signoff` judges it):
 
-- Mutants pass the bars at both levels, with survivors that want better
-  tests: `beam.v` `valid_p3` stuck at 1 and `beat_count` without reset
-  (only vectors cut short show them), one stored weight bit, `reg_file`
-  `rebuild_period` bit 6, `timing` `qr_busy` and a rotation cell's issue
-  kind.
-- Coverage and gate-level simulation have not run.
+- The top's routing, GDS and full sign-off run. Global routing on the first
+  die (3,100 x 1,550 um) overflowed, and the die grew to 3,500 x 1,750 um
+  (`runs/combiner_route.rst`).
+- Flat timing across the levels has not run on routed databases.
+- The idle-power script fails: the gate-level simulation gives the top's
+  cells no activity, so no ratio stands yet.
+- Size: the top is 72,786 cells of its own against a limit of 54,000 from the
+  locked 36,000 (pending row).
 - The top's `clk` scan chains are 555 or 556 flops, over the planning limit
   of 550 (under the limit of 600).
-- Size: the top is about 70,000 cells of its own against a limit of 54,000.
-- Clock trees, routing, GDS, extracted timing at both corners in every mode,
-  IR drop, DRC and LVS, flat timing across the levels, the scan-shift
-  simulation, the four-state check and the idle-power ratio.
+- Mutant survivors that want better tests: `beam.v` `valid_p3` stuck at 1
+  and `beat_count` without reset (only vectors cut short show them), one
+  stored weight bit, `reg_file` `rebuild_period` bit 6, `timing` `qr_busy`
+  and a rotation cell's issue kind.
 - The SRAMs have a typical timing view only; their timing at ss and ff is an
   estimate.
