@@ -108,8 +108,17 @@ echo "windows: uplink $uplink_from-$uplink_to ns, downlink $downlink_from-$downl
 
 # cell models from the typical Liberty
 yosys -q -l $out/gate/cells.log \
-    -p "read_liberty -ignore_miss_func -ignore_miss_dir $cells_lib; write_verilog -noattr $out/gate/cells.new.v" \
+    -p "read_liberty -ignore_miss_func -ignore_miss_dir $cells_lib; write_verilog -noattr $out/gate/cells.raw.v" \
     > /dev/null 2>&1 || fail "yosys could not model the cells, see $out/gate/cells.log"
+
+# Only the outputs of the cell models are traced. sta gives each load the
+# activity of its driver, and the inputs and internal nets of the models
+# would triple the trace code that has to be compiled.
+awk 'NR == 1 { print "/*verilator tracing_off*/" }
+     /^  output / { outputs++; print "/*verilator tracing_on*/"; print; getline; print; print "/*verilator tracing_off*/"; next }
+     { print }
+     END { print "/*verilator tracing_on*/"; if (outputs == 0) exit 1 }' \
+    $out/gate/cells.raw.v > $out/gate/cells.new.v || fail "no outputs found in the cell models"
 cmp -s $out/gate/cells.new.v $out/gate/cells.v || mv $out/gate/cells.new.v $out/gate/cells.v
 
 # gate-level bench

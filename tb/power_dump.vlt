@@ -1,5 +1,7 @@
 `verilator_config
-// The bench's own variables are left out of the trace: tracing them stops
-// the simulator's compiler with an internal error in its tasks.
-tracing_off -file "*tb/combiner_tb.sv"
-tracing_off -file "*tb/power_dump.sv"
+// Trace rules go by scope, not by file. A file rule on the bench would also
+// drop every cell inlined into the dut instance that the bench declares, and
+// tracing the bench's own variables stops the compiler with an internal error
+// in its tasks.
+tracing_off -scope "combiner_tb.*"
+tracing_on -scope "combiner_tb.dut.*"

@@ -33,7 +33,7 @@ d1fc546, with the partition outline 500 x 617.44 um.
 | scan shift through every chain | every chain | 56 chains pass (6 in the partition, 50 at the top) | `make scan-shift`, routed partition and the top's clock tree of run H, commit a5cf0ce |
 | no control output unknown after reset | none | 0 of 52 bits | `make four-state`, commit 0873218 |
 | idle power in a downlink slot | 15% of full load | open (the script fails: the top's cells get no simulated activity) | `make idle-power`, commit f25a247 |
-| coverage, lines and branches | 90% | 99.0% and 98.3% (top), passes at the partition | `signoff --only coverage`, commit b1a5627 |
+| coverage, lines and branches | 90% | 99.0% and 98.3% (top), passes at the partition | `signoff --only coverage`, commit e63c266 |
 | top's own cells (size check) | 54,000 (1.5 x the locked 36,000) | 72,786 at synthesis | `signoff --only size`, commit 75511ed |
 
 ## Documents
