@@ -12,6 +12,7 @@ include flow/flow.mk
 include tests/four_state.mk
 include tests/scan_shift.mk
 include tests/idle_power.mk
+include tests/flat_timing.mk
 
 # unit checks of each RTL block
 unit:
