@@ -1461,6 +1461,7 @@ module combiner_tb;
     // checks of the register map
     task automatic register_checks(input integer defaults);
         reg [31:0] saved;
+        reg [31:0] saved_period;
         reg [31:0] data;
         reg [1:0]  status;
         reg [15:0] o0;
@@ -1490,10 +1491,11 @@ module combiner_tb;
         reg_write(DIAG_LOAD, 32'h0001_5A5A);
         reg_expect(DIAG_LOAD, 32'h0001_5A5A, 32'hFFFF_FFFF);
         reg_write(DIAG_LOAD, saved);
-        reg_read(REBUILD_PERIOD, saved);
+        reg_read(REBUILD_PERIOD, saved_period);
         reg_write(REBUILD_PERIOD, 32'hFFFF_A5C3);
         reg_expect(REBUILD_PERIOD, 32'h0000_A5C3, 32'hFFFF_FFFF);
-        reg_write(REBUILD_PERIOD, saved);
+        reg_write(REBUILD_PERIOD, 32'h0000_5A3C);
+        reg_expect(REBUILD_PERIOD, 32'h0000_5A3C, 32'hFFFF_FFFF);
         reg_read(OUT_SHIFT, saved);
         reg_write(OUT_SHIFT, 32'hFFFF_FFEA);
         reg_expect(OUT_SHIFT, 32'h0000_000A, 32'hFFFF_FFFF);
@@ -1513,6 +1515,11 @@ module combiner_tb;
         reg_expect(CONTROL, 32'h2, 32'hFFFF_FFFF);
         reg_write(CONTROL, saved);
         reg_expect(CONTROL, saved, 32'hFFFF_FFFF);
+
+        // the writes since leave REBUILD_PERIOD as it was
+        reg_expect(REBUILD_PERIOD, 32'h0000_5A3C, 32'hFFFF_FFFF);
+        reg_write(REBUILD_PERIOD, saved_period);
+        reg_expect(REBUILD_PERIOD, saved_period, 32'hFFFF_FFFF);
 
         // writes that must not land set WRITE_ERROR
         reg_write(RING_STATUS, 32'h3);
@@ -1747,6 +1754,7 @@ module combiner_tb;
         // traffic, then the reset between beats 1 and 2 of a vector
         reg_expect(OUT_SHIFT, 32'd15, 32'hFFFF_FFFF);
         drive_strobe_only(2'd2);
+        cut_vectors(scene);
         prng = 32'h00C0_FFEE;
         for (k = 0; k < 40; k = k + 1) begin
             vector = make_vector(scene);
@@ -1867,6 +1875,70 @@ module combiner_tb;
         reg_expect(CONTROL, 32'h0, 32'hFFFF_FFFF);
         reg_write(RING_STATUS, 32'h1);
         reg_expect(RING_STATUS, 32'h0, 32'h7);
+
+        // The reset falls while the partitions hold beats 0 and 1 of a
+        // vector, and it is released so that beat 0 of a later vector is
+        // ignored and only its beats 1 to 3 get in. That tail is a vector
+        // cut short and must give no beam sample.
+        for (k = 0; k < 4; k = k + 1) begin
+            vector = make_vector(scene);
+            drive_vector(vector, 1'b1);
+            drive_idle;
+        end
+        vector = make_vector(scene);
+        drive_vector(vector, 1'b0);
+        repeat (3) drive_idle;
+        assert_core_reset;
+        $display("note: cycle %0d: core reset asserted with two beats of a vector in the partitions", cycle);
+        for (k = 0; k < 3; k = k + 1) begin
+            vector = make_vector(scene);
+            drive_vector(vector, 1'b0);
+            drive_idle;
+        end
+        drive_idle;
+        rst_n = 1'b1;
+        vector = make_vector(scene);
+        drive_vector(vector, 1'b0);
+        repeat (LATENCY + 12) drive_idle;
+        for (k = 0; k < 4; k = k + 1) begin
+            vector = make_vector(scene);
+            drive_vector(vector, 1'b1);
+            drive_idle;
+        end
+        repeat (LATENCY + 4) drive_idle;
+        reg_expect(RING_STATUS, 32'h1, 32'h7);
+        reg_write(RING_STATUS, 32'h1);
+        reg_expect(RING_STATUS, 32'h0, 32'h7);
+    endtask
+
+    // Vectors cut short after 3, 2 and 1 beats give no beam sample. The
+    // first is followed by a long gap and the others by the next vector one
+    // idle cycle later, which must be summed from its own beat 0.
+    task automatic cut_vectors(input integer scene);
+        reg [191:0] vector;
+        integer     beats;
+        integer     k;
+        for (beats = 3; beats > 0; beats = beats - 1) begin
+            vector = make_vector(scene);
+            drive_vector(vector, 1'b1);
+            drive_idle;
+            vector = make_vector(scene);
+            for (k = 0; k < beats; k = k + 1) begin
+                @(negedge clk);
+                sym_strobe = 1'b0;
+                samp_valid = 1'b1;
+                samp_first = k == 0;
+                samp_data = vector[48 * k +: 48];
+            end
+            drive_idle;
+            if (beats == 3)
+                repeat (LATENCY + 12) drive_idle;
+            vector = make_vector(scene);
+            drive_vector(vector, 1'b1);
+            drive_idle;
+        end
+        repeat (LATENCY + 4) drive_idle;
+        $display("note: cycle %0d: vectors cut short after 3, 2 and 1 beats sent", cycle);
     endtask
 
     task automatic drive_strobe_only(input [1:0] slot);
