@@ -117,9 +117,13 @@ def total(table, level=None):
 
 def coverage(path):
     origins = {}
+    levels = {level: [0, 0] for level in LEVELS}
     for row in read_tsv(path):
         origins[row["origin"]] = origins.get(row["origin"], 0) + 1
-    return origins
+        counts = levels["partition" if row["driver"].startswith(PARTITIONS) else "top"]
+        counts[0] += row["origin"] == "saif"
+        counts[1] += 1
+    return origins, levels
 
 
 def check_sta_log(path):
@@ -142,7 +146,7 @@ def report(args):
         table, macro, cells = sum_power(sta / f"{window}.instances.tsv")
         low, _, _ = sum_power(sta / f"{window}.low.instances.tsv")
         results[window] = {"table": table, "macro": macro, "cells": cells, "low": total(low),
-                           "origins": coverage(sta / f"{window}.nets.tsv")}
+                           "coverage": coverage(sta / f"{window}.nets.tsv")}
 
     print(f"Netlist: {args.netlist}")
     print("Standard-cell power in mW (internal, switching, leakage, total), typical corner")
@@ -159,11 +163,13 @@ def report(args):
         print(f"{'all':<10} {'all':<14} {'':>9} {'':>9} {'':>9} {total(result['table']) * 1e3:9.4f}")
         print(f"without each bit's first toggle: {result['low'] * 1e3:.4f} mW; SRAM macros, not counted: "
               f"{result['macro'] * 1e3:.4f} mW")
-        origins = result["origins"]
+        origins, levels = result["coverage"]
         nets = sum(origins.values())
         annotated = origins.get("saif", 0)
+        by_level = ", ".join(f"{level} {done} of {count}" for level, (done, count) in levels.items())
         others = ", ".join(f"{name} {count}" for name, count in sorted(origins.items()) if name != "saif")
-        print(f"nets with simulated activity: {annotated} of {nets} ({annotated / nets:.2%}); others: {others}")
+        print(f"nets with simulated activity: {annotated} of {nets} ({annotated / nets:.2%}; {by_level}); "
+              f"others: {others}")
         result["unannotated"] = (nets - annotated) / nets
 
     uplink = total(results["uplink"]["table"])

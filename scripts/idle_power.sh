@@ -112,8 +112,8 @@ yosys -q -l $out/gate/cells.log \
     > /dev/null 2>&1 || fail "yosys could not model the cells, see $out/gate/cells.log"
 
 # Only the outputs of the cell models are traced. sta gives each load the
-# activity of its driver, and the inputs and internal nets of the models
-# would triple the trace code that has to be compiled.
+# activity of its driver, and tracing the inputs and internal nets of the
+# models as well makes the trace four times larger and the build twice as long.
 awk 'NR == 1 { print "/*verilator tracing_off*/" }
      /^  output / { outputs++; print "/*verilator tracing_on*/"; print; getline; print; print "/*verilator tracing_off*/"; next }
      { print }
