@@ -32,7 +32,7 @@ d1fc546, with the partition outline 500 x 617.44 um.
 | flat timing across both levels | no negative slack | open | `make flat-timing` not yet run on routed databases |
 | scan shift through every chain | every chain | 56 chains pass (6 in the partition, 50 at the top) | `make scan-shift`, routed partition and the top's clock tree of run H, commit a5cf0ce |
 | no control output unknown after reset | none | 0 of 52 bits | `make four-state`, commit 0873218 |
-| idle power in a downlink slot | 15% of full load | open (the script fails: the top's cells get no simulated activity) | `make idle-power`, commit f25a247 |
+| idle power in a downlink slot | 15% of full load | 9.76% (7.38 mW against 75.58 mW, typical corner) on the synthesized netlists; routed netlists open | `make idle-power`, commit ab37ece |
 | coverage, lines and branches | 90% | 99.0% and 98.3% (top), passes at the partition | `signoff --only coverage`, commit e63c266 |
 | top's own cells (size check) | 54,000 (1.5 x the locked 36,000) | 72,786 at synthesis | `signoff --only size`, commit 75511ed |
 
@@ -89,7 +89,8 @@ Closed:
 - Top-level testbench: all twelve runs pass on the RTL in `signoff`, and on
   the partition's synthesized and routed netlists from every start.
 - The partition from RTL to GDS, with SIGNOFF PASS.
-- Scan-shift simulation, four-state check and coverage.
+- Scan-shift simulation, four-state check, coverage and the idle-power
+  script (on the synthesized netlists).
 
 Open (each also in `signoff/pending` where `signoff` judges it):
 
@@ -97,15 +98,20 @@ Open (each also in `signoff/pending` where `signoff` judges it):
   die (3,100 x 1,550 um) overflowed, and the die grew to 3,500 x 1,750 um
   (`runs/combiner_route.rst`).
 - Flat timing across the levels has not run on routed databases.
-- The idle-power script fails: the gate-level simulation gives the top's
-  cells no activity, so no ratio stands yet.
+- The idle-power ratio stands on the synthesized netlists only; the run on
+  the routed netlists with their parasitics is open.
 - Size: the top is 72,786 cells of its own against a limit of 54,000 from the
   locked 36,000 (pending row).
 - The top's `clk` scan chains are 555 or 556 flops, over the planning limit
   of 550 (under the limit of 600).
-- Mutant survivors that want better tests: `beam.v` `valid_p3` stuck at 1
-  and `beat_count` without reset (only vectors cut short show them), one
-  stored weight bit, `reg_file` `rebuild_period` bit 6, `timing` `qr_busy`
-  and a rotation cell's issue kind.
+- Mutant survivors (the bars pass: top 28 of 30, partition 29 of 30 and
+  19 of 20, commit 2261268): `timing` `qr_busy` stuck at 1, which only holds
+  the QR clock gate open (all twelve runs give the same outputs cycle by
+  cycle, but the proof did not finish); a rotation cell's issue kind in
+  `first_im`, which no PRE step reads (by reasoning only); a stored weight
+  bit of the partition, which flips only on loads to other addresses and is
+  right again at every swap, so only a bench of the partition alone could
+  show it; and `valid_p3` as the partition's accumulator enable, which shows
+  only with a gap inside a vector, which the interface does not allow.
 - The SRAMs have a typical timing view only; their timing at ss and ff is an
   estimate.
