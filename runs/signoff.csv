@@ -2,12 +2,12 @@ name,figure,value
 beam,bench_beam_interval_cycles,5
 beam,bench_beam_latency_cycles,10
 beam,bench_bist_cycles,8195
-beam,bench_downlink_window_end_ns,997254
-beam,bench_downlink_window_start_ns,925904
+beam,bench_downlink_window_end_ns,1.00056e+06
+beam,bench_downlink_window_start_ns,929211
 beam,bench_qr_interval_cycles,340
 beam,bench_rotation_cells,2
-beam,bench_uplink_window_end_ns,1.57489e+06
-beam,bench_uplink_window_start_ns,1.50354e+06
+beam,bench_uplink_window_end_ns,1.57819e+06
+beam,bench_uplink_window_start_ns,1.50684e+06
 beam,cell_area_um2,164662
 beam,core_area_um2,296875
 beam,die_area_um2,308720
@@ -16,7 +16,7 @@ beam,exceptions,6
 beam,hold_slack_ns,0.083145
 beam,max_delays_ns,26.51
 beam,period_ns,13.02
-beam,power_mw,18.6088
+beam,power_mw,18.5883
 beam,setup_slack_ns,0.948217
 beam,synth_cells,27700
 beam,timed_endpoints,6016
