@@ -88,3 +88,23 @@ hold at the fast corner. The record of each run is beside this table.
      - 0
      - 27,067 cells, 164,660 um2
      - ``beam_route.rst``
+   * - top global route, run I
+     - combiner
+     - global route
+     - not reached
+     - not reached
+     - not reached
+     - 67,289 (five iterations)
+     - not routed
+     - 3,100 x 1,550 um die
+     - ``combiner_route.rst``
+   * - top global route, run J
+     - combiner
+     - global route
+     - +0.001 (flow)
+     - 0
+     - +0.101 (flow)
+     - 0
+     - not routed
+     - 3,500 x 1,750 um die, 27% of the free core
+     - ``combiner_route.rst``
