@@ -24,7 +24,7 @@ d1fc546, with the partition outline 500 x 617.44 um.
 | latency, last beat to beam sample | 11 cycles | 10 | bench `test=workload`, commit d1fc546 |
 | QR snapshot interval x rotation cells | 768 | 340 x 2 = 680 | bench `test=workload`, commit d1fc546 |
 | BIST run | under 30,000 cycles | 8,195 | bench `test=bist`, commit d1fc546 |
-| partition setup and hold, every mode, ss, tt and ff, extracted | no negative slack | +0.95 ns setup, +0.08 ns hold | `signoff run signoff/beam.toml`, commit 4a45482 (`runs/beam_route.rst`) |
+| partition setup and hold, every mode, ss, tt and ff, extracted | no negative slack | +0.95 ns setup, +0.08 ns hold | `signoff run signoff/beam.toml`, commit 5c6d6b9 (`runs/beam_route.rst`) |
 | partition static IR drop | 1% | 0.006% | same run |
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS | same run |
 | top setup and hold, every mode, ss and ff, extracted | no negative slack | open | top routing in progress (`runs/combiner_route.rst`) |
@@ -96,7 +96,12 @@ Open (each also in `signoff/pending` where `signoff` judges it):
 
 - The top's routing, GDS and full sign-off run. Global routing on the first
   die (3,100 x 1,550 um) overflowed, and the die grew to 3,500 x 1,750 um
-  (`runs/combiner_route.rst`).
+  (`runs/combiner_route.rst`). On the new die detailed routing reached no
+  violation, but the antenna repair after it inserted diodes beside the
+  partitions' north-edge pins, and each repair round needs another detailed
+  route. That run had not ended when these figures were written, so the
+  top has no routed database, GDS or sign-off run of this commit yet, and
+  scan shift, flat timing and idle power have not run on its routed netlist.
 - Flat timing across the levels has not run on routed databases.
 - The idle-power ratio stands on the synthesized netlists only; the run on
   the routed netlists with their parasitics is open.
