@@ -78,3 +78,18 @@ at +0.001 ns, with hold at +0.101 ns.
    * - hold at global route
      - not reached
      - +0.101 ns (flow)
+
+Detailed routing of run J
+-------------------------
+
+Detailed routing reached no violation after about an hour (83,499 after
+the first pass). The antenna check after it then found 329 nets, and the
+repair inserted 1,144 diodes; the route that followed ended clean, and the
+next check found 74 nets (305 diodes) and then 35 (212 diodes). The
+violations of these later routes lay along the north edges of ``u_beam2``
+and ``u_beam3`` (y = 600 to 700 um, x = 1,300 to 2,200 um), where the
+diodes stand beside the partitions' input pins, and each round took 20 to
+60 minutes. The fourth round had not ended when this record was written,
+so run J has no routed database yet. Whether the gate area of 0.06 um2
+given to every partition input in its abstract asks for more diodes than
+the partition's own inputs need was not checked.

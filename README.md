@@ -99,7 +99,7 @@ Open (each also in `signoff/pending` where `signoff` judges it):
   (`runs/combiner_route.rst`). On the new die detailed routing reached no
   violation, but the antenna repair after it inserted diodes beside the
   partitions' north-edge pins, and each repair round needs another detailed
-  route. That run had not ended when these figures were written, so the
+  route. That run (a fourth repair round) had not ended when these figures were written, so the
   top has no routed database, GDS or sign-off run of this commit yet, and
   scan shift, flat timing and idle power have not run on its routed netlist.
 - Flat timing across the levels has not run on routed databases.
