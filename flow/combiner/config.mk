@@ -66,17 +66,20 @@ export POST_GLOBAL_PLACE_TCL = $(COMBINER_FLOW)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(COMBINER_FLOW)/place_repair.tcl
 export PRE_DETAIL_PLACE_TCL = flow/tie_padding.tcl
 
-# clock tree
+# clock tree; the hook moves the registers of the small trees onto their
+# nearest taps before the timing repair (flow/combiner/clock_taps.tcl)
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = flow/tie_padding.tcl
-export POST_CTS_TCL = flow/post_cts.tcl
+export POST_CTS_TCL = $(COMBINER_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(COMBINER_FLOW)/global_route.tcl
 # The stock antenna repair also moves wires to other layers (jumpers),
-# which detailed routing did not keep in run L. The hook repairs with
-# diodes only and then repairs timing again with their load.
+# which detailed routing did not keep in run L, and it comes after the
+# flow's repair, so that its incremental routes are never timed. Diodes go
+# in before the flow's global route instead (flow/combiner/global_route.tcl),
+# and the post hook puts one more round for what is left and times it.
 export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(COMBINER_FLOW)/post_global_route.tcl
 # The stock repair after detailed routing lets the legalizer move placed

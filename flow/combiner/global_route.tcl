@@ -13,8 +13,21 @@ source flow/combiner/partition_inputs.tcl
 
 # Margins for the flow's repair after global routing, in this stage only.
 # Sign-off extracts ss with sky130A's maximum rules, about 11% over the
-# platform's wire values that the repair reads, and the diodes that the
-# hook adds afterwards load the nets further.
+# platform's wire values that the repair reads. At a top the diodes broke
+# the slew limit with 30% of it in hand, and passed with 50%.
 set ::env(SETUP_SLACK_MARGIN) 0.3
-set ::env(SLEW_MARGIN) 20
+set ::env(SLEW_MARGIN) 50
 set ::env(CAP_MARGIN) 20
+
+# Diodes before the flow's global route, from a global route of their own.
+# In run N's first attempt the diode rounds after the flow's repair
+# (6,611, 2,620, 1,302, 759 and 398 diodes) moved cells aside and routed
+# their nets again incrementally where the spine had no track left: the
+# estimate on those routes fell from -0.00 to -0.650 ns setup, with 3.35 ns
+# of slew at place20812/A, and run M's worst net (net21463, 440 um between
+# its pins) was again routed round the spine. Here the diodes go in first;
+# the flow's global route then routes every net afresh around them, and its
+# own repair and figures see the final routes.
+global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+repair_antennas -diode_only -iterations 5 -ratio_margin 30
+check_placement -verbose

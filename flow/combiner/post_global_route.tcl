@@ -1,9 +1,24 @@
-# Diodes only. In run L the router's layer jumpers were not kept by
-# detailed routing, and 223 of the 308 nets left over the rule broke it on
-# met3, most of them without a diode. No estimate follows: after the diode
-# rounds it stopped with EST-0104 (inconsistent parasitics state) in two
-# attempts of run M, so the flow's repair before this hook keeps margins
-# for the diodes' load (flow/combiner/global_route.tcl).
-repair_antennas -diode_only -iterations 5 -ratio_margin 30
+# After the flow's global route and its repair: the antenna check, and one
+# round of diodes for what is left.
+#
+# The diodes went in before the flow's global route (flow/combiner/
+# global_route.tcl). A net that the final route lays out differently can
+# still break the rule; its diodes here move cells and route their nets
+# again, so the round is kept to one pass and timed afterwards: the last
+# estimate's figures stand for the stage. The guides after the round are
+# written out beside the flow's own (route.guide, written before this hook)
+# for the detour reading (flow/guide_detours.tcl).
+proc post_grt_report {label} {
+    puts "post_global_route: $label"
+    report_worst_slack -max -digits 3
+    report_worst_slack -min -digits 3
+    report_tns -digits 3
+    report_check_types -max_slew -max_capacitance -violators
+}
+
+repair_antennas -diode_only -iterations 1 -ratio_margin 30
 check_placement -verbose
+write_guides $::env(RESULTS_DIR)/route_diodes.guide
+estimate_parasitics -global_routing
+post_grt_report "at the end of the stage"
 check_antennas

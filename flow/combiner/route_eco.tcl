@@ -117,7 +117,9 @@ proc route_eco::run {} {
     global_route -start_incremental
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
     repair_timing -setup -setup_margin 0 -skip_buffer_removal -verbose
-    repair_timing -hold -hold_margin 0.05 -verbose
+    # No hold repair here: in the fourth trial the router stopped with
+    # DRT-0206 on the output nets of the new hold buffers, and hold had
+    # +0.03 ns or more at sign-off in runs L and M.
     report_worst_slack -max
     report_worst_slack -min
     # the flow's padding, which its route stage no longer holds (0 here)
@@ -127,6 +129,8 @@ proc route_eco::run {} {
     }
     set_placement_padding -global -left $pad -right $pad
     legalize $block $before
+    # the new cells' supply pins
+    global_connect
 
     # the wires of every net on a new, resized or moved cell go
     set dirty [dict create]

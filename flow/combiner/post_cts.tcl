@@ -1,0 +1,4 @@
+# After the tree: the registers of the small trees on their nearest taps,
+# then the tree stage's own timing repair (flow/post_cts.tcl).
+source flow/combiner/clock_taps.tcl
+source flow/post_cts.tcl
