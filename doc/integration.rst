@@ -334,11 +334,11 @@ request and acknowledge handshake through two-stage synchronizers. Its paths
 carry a maximum delay of one core period (13.02 ns, or 40 ns in shift) and no
 hold check.
 
-In run L the root buffer of the ``clk`` tree (``clkbuf_0_clk``) stands at
-(1,959, 981) um in the spine, 880 um east of the ``clk`` pin. The mean clock
-arrival at the registers of both levels is 6.559 ns at ss and 2.342 ns at ff
-(flat timing). Inside each partition its own tree adds 1.816 ns at ss
-(partition sign-off at commit 1ba690e).
+In run N the root buffer of the ``clk`` tree (``clkbuf_0_clk``) stands at
+(1,847, 782) um in the spine, 767 um east of the ``clk`` pin (run L: 1,959,
+981). In run L the mean clock arrival at the registers of both levels was
+6.559 ns at ss and 2.342 ns at ff (flat timing). Inside each partition its
+own tree adds 1.816 ns at ss (partition sign-off at commit 1ba690e).
 The ``ring_clk`` tree has its root at (2,544, 605) um and a mean arrival of
 1.782 ns at ss. The chip's clock tree must balance against these insertion
 delays.
@@ -403,38 +403,90 @@ core register access.
 
 The specification places the gates beside the ``clk`` root above the channel
 between ``u_beam1`` and ``u_beam2``, with each enable register beside its
-gate. No flow script places them, and in run L the placer put the six gates
-of that build as follows:
+gate. No flow script places them. The table gives where the placer put them
+in run N (``scripts/integration_tables.tcl`` on run N's global-route
+database, whose cells detailed routing does not move).
 
-.. list-table:: Clock gates and enable registers in run L (um)
+.. list-table:: Clock gates and enable registers in run N (cell centers in um)
    :header-rows: 1
 
    * - gate
      - gate at
      - enable register at
+     - enable register
+     - gate to register
+     - gate to clock root
    * - ``u_gate_beam0``
-     - 265, 653
-     - 574, 656
+     - 268, 665
+     - 579, 662
+     - ``u_timing.en_beam[0]$_DFF_PN1_``
+     - 312
+     - 1,584
    * - ``u_gate_beam1``
-     - 771, 653
-     - 758, 658
+     - 759, 660
+     - 607, 660
+     - ``u_timing.en_beam[1]$_DFF_PN1_``
+     - 151
+     - 1,096
    * - ``u_gate_beam2``
-     - 1,295, 664
-     - 1,291, 669
+     - 1,299, 673
+     - 1,308, 668
+     - ``u_timing.en_beam[2]$_DFF_PN1_``
+     - 10
+     - 559
    * - ``u_gate_beam3``
-     - 1,801, 653
-     - 1,796, 666
+     - 1,792, 651
+     - 1,684, 670
+     - ``u_timing.en_beam[3]$_DFF_PN1_``
+     - 110
+     - 142
+   * - ``u_gate_bist``
+     - 1,948, 1,157
+     - 2,539, 991
+     - ``u_timing.en_bist$_DFF_PN1_``
+     - 614
+     - 389
+   * - ``u_gate_broadcast``
+     - 1,533, 719
+     - 2,543, 831
+     - ``u_timing.en_broadcast$_DFF_PN1_``
+     - 1,016
+     - 321
+   * - ``u_gate_memory``
+     - 1,753, 888
+     - 2,540, 978
+     - ``u_timing.en_memory$_DFF_PN1_``
+     - 793
+     - 142
+   * - ``u_gate_out``
+     - 3,451, 883
+     - 2,549, 782
+     - ``u_timing.en_out$_DFF_PN1_``
+     - 908
+     - 1,607
    * - ``u_gate_qr``
-     - 1,760, 645
-     - 2,486, 1,004
+     - 1,780, 654
+     - 2,526, 964
+     - ``u_timing.en_qr$_DFF_PN1_``
+     - 808
+     - 145
+   * - ``u_gate_registers``
+     - 2,578, 1,089
+     - 2,531, 932
+     - ``u_timing.en_registers$_DFF_PN1_``
+     - 165
+     - 793
    * - ``u_gate_solver``
-     - 2,970, 696
-     - 2,579, 898
+     - 2,982, 692
+     - 2,557, 932
+     - ``u_timing.en_solver$_DFF_PN1_``
+     - 487
+     - 1,138
 
-The partition gates stand above their partitions' clock pins. The
-registers ``en_beam[0]``, ``en_solver`` and ``en_qr`` stand about 310, 440 and
-810 um from their gates. The enables still have time in run L, where the
-gates' enable checks have +6.055 ns (``u_gate_qr``) to +8.695 ns of setup
+The partition gates stand above their partitions' clock pins. Six of the
+gates stand over 300 um from their enable registers, and ``u_gate_out`` sits
+at the east edge beside its registers, 1,607 um from the clock root. In run L
+the gates' enable checks had +6.055 ns (``u_gate_qr``) to +8.695 ns of setup
 slack at ss, measured in a separate session like the boundary figures.
 
 Synchronizers and resets

@@ -138,3 +138,13 @@ hold at the fast corner. The record of each run is beside this table.
      - 0 (router), deck clean, LVS clean; 170 antenna nets
      - 975,293 um2 of cells, 186.16 mW; gated RTL
      - ``combiner_route.rst``
+   * - top global route, run N
+     - combiner
+     - global route (flow's estimate)
+     - +0.233
+     - 0
+     - +0.052
+     - 0
+     - not routed at this stage; 48 antenna nets, 386 slew pins at the flow's report
+     - diodes ahead of the flow's global route, small clock trees on their nearest taps
+     - ``combiner_route.rst``

@@ -349,3 +349,82 @@ round the spine, which neither the margins nor the net order changed. The
 next step is placement: the rotation cells' operand select and the factor
 copy sit where the congestion map is darkest, above ``u_beam3``. The clock
 slew at tt grew on the free-clock leaves left behind by the new gates.
+
+Run N: diodes ahead of the flow's global route, small clock trees on their nearest taps
+----------------------------------------------------------------------------------------
+
+Run N rebuilt both levels from committed files on an empty build folder,
+with the RTL of commit 9207d7f. The partition came out as before and gives
+SIGNOFF PASS again (setup +0.948 ns, hold +0.083 ns). The top used the flow
+of commit 18310cd.
+
+Where the detours come from
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A first attempt at the global-route stage kept run M's order and put the
+repair after the diode rounds. The flow's own repair left no setup miss.
+The estimate taken right after the five diode rounds (6,611, 2,620,
+1,302, 759 and 398 diodes) then read::
+
+   post_global_route: after the diodes
+   worst slack max -0.650
+   tns max -8.506
+   place20812/A    1.00    3.35   -2.35 (VIOLATED)
+   place21463/A    1.00    2.98   -1.98 (VIOLATED)
+
+``place21463`` drives net21463, the worst net of run M (440 um between its
+pins, routed over 3,693 um). Each diode round moves cells aside, and the
+nets on them are routed again incrementally where the spine has no track
+left, so they go round it. In run M these routes came after the stage's
+last timing report and were never timed. The repair that followed the
+diodes in this attempt stopped with EST-0104 (inconsistent parasitics
+state), as in run M's first attempts.
+
+The fix in run N is to put the diodes in first. The global-route hook routes
+the design once, runs the five diode rounds (7,237, 2,839, 1,467, 813 and
+579 diodes), and then hands over to the flow's own global route. That route
+lays out every net again around the diodes, and the flow's repair times the
+final routes. The post hook runs one more diode round (2,191 diodes for 857
+nets) and takes a last estimate, whose figures stand for the stage.
+
+``flow/guide_detours.tcl`` compares each net's guides before and after the
+post hook with the spanning tree of its pins. At the end of run N's global
+route, 220 nets run over 500 um and 1.5 times their tree (247 in run M). Some
+were lengthened by the last diode round (net16191, 373 um of guides before
+it and 2,836 um after). Others were already long in the flow's own route
+after its repair (net26363, 3,091 um for a 1,036 um tree), because that
+repair's incremental routes meet the same full spine. Reordering the diodes
+makes the timing honest, but it does not give the spine more tracks.
+
+Clock taps
+~~~~~~~~~~
+
+The tree builder clusters sinks by place only on large nets. The 193 free
+registers of ``clk`` (and the 138 of ``ring_clk`` and 144 of ``bist_clk``)
+were split by buffer load over the sixteen taps of their H-trees, with no
+regard to place. In the first attempt's tree, ``clknet_4_5_0_clk_regs`` was
+driven from x = 1,177 um and reached registers at x = 302 um
+(``u_capture.t1_data[31]``) and x = 2,446 um (``u_capture.t1_slot[0]``).
+``flow/combiner/clock_taps.tcl`` now moves every register sink of such a
+tree to the nearest tap of the same level, with at most 1.5 times the mean
+load on any tap (301 clock pins moved). ``flow/port_clock.tcl`` on the two
+trees, at ss with placement parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - tree as built
+     - with the taps
+   * - worst port register from the mean (ns)
+     - +0.882 (``u_capture.t1_slot[0]``)
+     - +0.521 (``u_capture.t1_data[2]``)
+   * - worst clock-pin slew on ``clk``'s taps at tt (ns)
+     - 0.557
+     - 0.240
+
+A first try buffered each group of far registers locally instead. It
+cleared the slew, but the buffers' delay put the sample-capture registers
+1.5 ns after the mean, so it was dropped. The beam output registers on
+``out_clk`` stand 0.516 ns after the mean, because the gated trees carry
+their gate's delay and the mean is set by the large QR and solver trees.

@@ -13,14 +13,18 @@ memory BIST, scan and a register ring.
 
 The design is not signed off. The `beam` partition is routed and gives
 SIGNOFF PASS (commit 1ba690e; again at commit 232b94b on the gated top
-RTL, which its bench includes). The top (run M: the RTL with five more
-clock gates of commit 9207d7f, an RTL change after the freeze for the
-idle-power miss, and the flow of commit 8fcb105) is routed to GDS with DRC
-and LVS clean, and its sign-off run gives SIGNOFF OPEN on setup
-(-2.26 ns), slew and capacitance on nets that global routing takes round
-the spine, 170 antenna nets, port-register clock skew and clock slew, each
-listed in `signoff/pending` (see Status). The idle-power ratio now passes
-(2.74%). The partition outline is 500 x 617.44 um, the die 3,500 x
+RTL, which its bench includes, and again on run N's rebuild from an empty
+build folder). The top's last recorded sign-off is run M's (the RTL with
+five more clock gates of commit 9207d7f, an RTL change after the freeze for
+the idle-power miss, and the flow of commit 8fcb105): routed to GDS with DRC
+and LVS clean, SIGNOFF OPEN on setup (-2.26 ns), slew and capacitance on
+nets that global routing takes round the spine, 170 antenna nets,
+port-register clock skew and clock slew, each listed in `signoff/pending`
+(see Status). The idle-power ratio passes (2.74%). Run N (flow of commit
+18310cd: diodes ahead of the flow's global route, registers of the small
+clock trees on their nearest taps) ends global routing at +0.233 ns setup on
+the flow's own estimate; its detailed routing had not ended at the commit
+of these figures. The partition outline is 500 x 617.44 um, the die 3,500 x
 1,750 um.
 
 ## Targets and results
@@ -33,7 +37,7 @@ listed in `signoff/pending` (see Status). The idle-power ratio now passes
 | BIST run | under 30,000 cycles | 8,195 | bench `test=bist`, commits d1fc546 and 9207d7f |
 | partition setup and hold, every mode, ss, tt and ff, extracted | no negative slack | +0.95 ns setup, +0.08 ns hold | `signoff run signoff/beam.toml`, commit 5c6d6b9 (`runs/beam_route.rst`) |
 | partition static IR drop | 1% | 0.006% | same run |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS | `signoff run signoff/beam.toml --record`, commit 1ba690e (bench with the corrected SRAM models) |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS (setup +0.948 ns, hold +0.083 ns on run N's rebuild) | `signoff run signoff/beam.toml --record`, commit 1ba690e (bench with the corrected SRAM models), and again on run N's rebuild of the partition, whose flow and RTL are those of commit ca7ef89 |
 | top setup and hold, every mode, ss and ff, extracted | no negative slack | -2.26 ns setup (94 endpoints, func and bist, ss), hold +0.033 ns (run L: -1.875 ns, 190 endpoints) | `signoff run signoff/combiner.toml --record` on run M, flow of commit 8fcb105 (`runs/combiner_route.rst`) |
 | top static IR drop | 2% | passes | same run |
 | flat timing across both levels | no negative slack | -2.263 ns setup at ss (func, bist), hold +0.245 ns; partition boundary setup +1.858 ns, hold +1.236 ns; shift passes | `make flat-timing`, routed databases of run M |
@@ -119,19 +123,37 @@ Open. Each row of `signoff/pending`, with its figure and cause (run M):
 
 | row | figure | cause |
 |---|---|---|
-| `combiner:slack:setup/*` | -2.26 ns at ss in func and bist, 94 endpoints, TNS -42.6 ns (run L: -1.875 ns, 190, -60.87) | global routing's congestion iterations take nets round the spine (247 nets over 500 um and 1.5 times their pins' span); detailed routing follows the guides on every net. The worst path is the rotation cell's operand select. |
+| `combiner:slack:setup/*` | -2.26 ns at ss in func and bist, 94 endpoints, TNS -42.6 ns (run L: -1.875 ns, 190, -60.87) | incremental global routes after the flow's repair take nets round the full spine (247 nets over 500 um and 1.5 times their pins' span), untimed where they came from the diode rounds (run N's estimate after them: -0.650 ns); detailed routing follows the guides on every net. The worst path is the rotation cell's operand select. |
 | `combiner:electrical:slew/*` | 1,480 pins over 1 ns at ss, worst 4.3 ns | the same detoured nets (net21463: 440 um between pins, 3,693 um routed) |
 | `combiner:electrical:capacitance/*` | 30 drivers over their limit at ss, worst 777.9 fF | the same detoured nets |
 | `combiner:antenna` | 170 nets (run L 308) | 11,690 diodes at global routing left 5 nets; detailed routing lengthened the rest |
 | `combiner:clocks:port_skew/*` | 0.684 ns about the mean arrival at ss (limit 0.5; run L 1.09) | the tree is not balanced for port registers; `u_capture.t1_slot` is clocked latest |
 | `combiner:clocks:slew/*` | 748 ps at tt on 187 pins (limit 150; run L 333 ps on 11) | free-clock leaves left behind by the new gates, worst at `u_capture.t1_slot` |
 
+Run N (flow of commit 18310cd, `runs/combiner_route.rst`) found where
+the detours come from: each round of antenna diodes after the flow's repair
+moves cells and routes their nets again incrementally where the spine has
+no track left, and nothing timed those routes (the estimate right after the
+diodes read -0.650 ns and 3.35 ns of slew at place20812/A). The diodes now
+go in before the flow's global route, so that the flow's repair and its
+figures see the final routes (+0.233 ns setup, 386 slew pins, 48 antenna
+nets at the stage's end). 220 nets are still routed over 500 um and 1.5
+times their pins' spanning tree, because the repair's own incremental
+routes meet the same full spine. Run N also moves the registers of the
+small clock trees (`clk`'s 193 free registers, `ring_clk`, `bist_clk`) to
+their nearest taps: on the tree's database the worst port register came
+from +0.882 to +0.521 ns after the mean at ss, and the worst clock-pin slew
+at tt on `clk`'s taps from 0.557 to 0.240 ns (placement parasitics). The
+beam output registers on `out_clk` remain 0.516 ns after the mean.
+
 Flat timing across both levels gives the same setup miss (-2.263 ns at ss
 in func and bist) and fails; hold and shift pass. The ECO round after
 routing (`flow/combiner/route_eco.tcl`) repaired run L's extracted wires to
 +0.01 ns, but the router then stopped with DRT-0206, so it is not in the
-flow (`runs/combiner_route.rst`). Each class above has had at most two
-well-founded attempts (runs L and M for the detours and antennas).
+flow (`runs/combiner_route.rst`). The detours have had three well-founded
+attempts (runs L, M and N); the next step is placement that leaves the
+spine tracks above `u_beam3`, where the rotation cells' operand select and
+the factor copy sit.
 
 Other open items:
 
