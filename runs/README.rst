@@ -148,3 +148,13 @@ hold at the fast corner. The record of each run is beside this table.
      - not routed at this stage; 48 antenna nets, 386 slew pins at the flow's report
      - diodes ahead of the flow's global route, small clock trees on their nearest taps
      - ``combiner_route.rst``
+   * - top route, run N
+     - combiner
+     - GDS, sign-off (recorded)
+     - -1.147
+     - -28.4
+     - +0.022
+     - 0
+     - 0 (router), deck clean, LVS clean; 148 antenna nets
+     - 1,031,210 um2 of cells, 186.76 mW
+     - ``combiner_route.rst``

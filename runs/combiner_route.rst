@@ -428,3 +428,80 @@ cleared the slew, but the buffers' delay put the sample-capture registers
 1.5 ns after the mean, so it was dropped. The beam output registers on
 ``out_clk`` stand 0.516 ns after the mean, because the gated trees carry
 their gate's delay and the mean is set by the large QR and solver trees.
+
+Run N to GDS and its sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Global routing took 52 minutes, 34 of them in the flow's ``repair_design``
+with half the slew limit in hand (8,941 slew violations seen, 1,552 buffers,
+8,441 cells resized). Detailed routing took 147 minutes on 12 threads
+(89,933 violations after the first pass, then 30 stubborn-tile iterations
+at 3 to 7 violations) and ended with none.
+
+``signoff run signoff/combiner.toml --record`` on run N's database gave::
+
+   OPEN  slack        setup/func/ss_100C_1v60: -1.1468 ns, u_qr.rotation[1].u_cell.issue_slot[0] to b_0[7]; 50 of 37022 endpoints miss, by 28.4 ns in all
+   OPEN  electrical   slew at ss: 647 pins over, worst place16191/A 3.478 ns; capacitance at ss: 6 pins over, worst place16192/X 597.6 fF
+   OPEN  antenna      148 nets break an antenna rule
+   OPEN  clocks       port_skew at ss 0.550 ns, u_beam_out.beam_data[91] at 6.476 against a mean of 5.926; clock slew at tt 221 ps on 235 of 14030 pins
+   SIGNOFF OPEN combiner (not signed off): 26 passed; open: antenna, slack, clocks, electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run M
+     - run N
+   * - setup at ss (ns), endpoints, TNS (ns)
+     - -2.26, 94, -42.6
+     - -1.147, 50, -28.4
+   * - hold at ff (ns)
+     - +0.033
+     - +0.022
+   * - slew misses at ss
+     - 1,480
+     - 647
+   * - capacitance misses at ss
+     - 30
+     - 6
+   * - antenna nets
+     - 170
+     - 148
+   * - port-register skew at ss (ns)
+     - 0.684
+     - 0.550
+   * - clock-pin slew at tt (ps), pins
+     - 748, 187
+     - 221, 235
+   * - idle-power ratio, routed netlists
+     - 2.74%
+     - 2.46%
+   * - SRAM read check at ss, clock-to-output x2.1 (ns)
+     - +2.739
+     - +2.732
+   * - power (mW), cell area (um2)
+     - 186.16, 975,293
+     - 186.76, 1,031,210
+
+The own checks on run N: flat timing gives -1.139 ns setup at ss in func
+and bist (50 endpoints, TNS -28.2 ns), hold +0.023 ns at ff, partition
+boundary setup +0.961 ns and hold +0.384 ns, shift met, so it fails. Scan
+shift passes all 50 top chains (138 to 556 flops), the SRAM read check
+passes (+2.732 ns), and idle power passes at 2.46% (3.284 mW against
+133.388 mW).
+
+The fifth trial of the ECO round (``flow/combiner/route_eco_run.tcl`` on
+run N's routed database, without hold repair) extracted -1.14 ns, as
+sign-off and flat timing read. Its repair reached 0.00 ns setup with 4
+buffers, 39 resized cells and one clone (87 slew and 8 capacitance misses
+seen on the extracted wires). It removed the wires of 154 changed nets and
+of 1,729 nets with extended points. The router's first pass then ended with
+1,277,181 violations and the second with 1,269,589, against 89,933 for
+run N's route from nothing, so the trial was stopped. The round stays out
+of the flow. The repair it needs is small, so the incremental route is the
+part to mend.
+
+The detours class has now had three well-founded attempts. Setup, slew,
+capacitance, antennas and both clock rows stay in ``signoff/pending`` with
+run N's figures. The next step is placement that leaves tracks in the
+spine above ``u_beam3``.

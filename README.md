@@ -9,23 +9,19 @@ interference covariance, a triangular solver that turns each beam's steering
 vector into MVDR weights once per symbol, the codebook and weights SRAMs,
 memory BIST, scan and a register ring.
 
-![routed top, run M](runs/combiner_routed.png)
+![routed top, run N](runs/combiner_routed.png)
 
 The design is not signed off. The `beam` partition is routed and gives
 SIGNOFF PASS (commit 1ba690e; again at commit 232b94b on the gated top
-RTL, which its bench includes, and again on run N's rebuild from an empty
-build folder). The top's last recorded sign-off is run M's (the RTL with
-five more clock gates of commit 9207d7f, an RTL change after the freeze for
-the idle-power miss, and the flow of commit 8fcb105): routed to GDS with DRC
-and LVS clean, SIGNOFF OPEN on setup (-2.26 ns), slew and capacitance on
-nets that global routing takes round the spine, 170 antenna nets,
-port-register clock skew and clock slew, each listed in `signoff/pending`
-(see Status). The idle-power ratio passes (2.74%). Run N (flow of commit
-18310cd: diodes ahead of the flow's global route, registers of the small
-clock trees on their nearest taps) ends global routing at +0.233 ns setup on
-the flow's own estimate; its detailed routing had not ended at the commit
-of these figures. The partition outline is 500 x 617.44 um, the die 3,500 x
-1,750 um.
+RTL, which its bench includes, and again on run N's rebuild). The top (run
+N: the RTL of commit 9207d7f, which added five clock gates after the freeze
+for the idle-power miss, built by the flow of commit 18310cd from an empty
+build folder) is routed to GDS with DRC and LVS clean. Its sign-off run
+gives SIGNOFF OPEN on setup (-1.147 ns), slew and capacitance on nets that
+global routing takes round the spine, 148 antenna nets, port-register clock
+skew (0.550 ns) and clock slew (221 ps at tt). Each is listed in
+`signoff/pending` (see Status). The idle-power ratio passes (2.46%). The
+partition outline is 500 x 617.44 um, the die 3,500 x 1,750 um.
 
 ## Targets and results
 
@@ -38,15 +34,15 @@ of these figures. The partition outline is 500 x 617.44 um, the die 3,500 x
 | partition setup and hold, every mode, ss, tt and ff, extracted | no negative slack | +0.95 ns setup, +0.08 ns hold | `signoff run signoff/beam.toml`, commit 5c6d6b9 (`runs/beam_route.rst`) |
 | partition static IR drop | 1% | 0.006% | same run |
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS (setup +0.948 ns, hold +0.083 ns on run N's rebuild) | `signoff run signoff/beam.toml --record`, commit 1ba690e (bench with the corrected SRAM models), and again on run N's rebuild of the partition, whose flow and RTL are those of commit ca7ef89 |
-| top setup and hold, every mode, ss and ff, extracted | no negative slack | -2.26 ns setup (94 endpoints, func and bist, ss), hold +0.033 ns (run L: -1.875 ns, 190 endpoints) | `signoff run signoff/combiner.toml --record` on run M, flow of commit 8fcb105 (`runs/combiner_route.rst`) |
+| top setup and hold, every mode, ss and ff, extracted | no negative slack | -1.147 ns setup (50 endpoints, func and bist, ss), hold +0.022 ns (run M: -2.26 ns, 94 endpoints) | `signoff run signoff/combiner.toml --record` on run N, flow of commit 18310cd (`runs/combiner_route.rst`) |
 | top static IR drop | 2% | passes | same run |
-| flat timing across both levels | no negative slack | -2.263 ns setup at ss (func, bist), hold +0.245 ns; partition boundary setup +1.858 ns, hold +1.236 ns; shift passes | `make flat-timing`, routed databases of run M |
-| scan shift through every chain | every chain | 56 chains pass (6 in the partition, 50 at the top, 138 to 556 flops) | `make scan-shift`, routed netlists of run M |
+| flat timing across both levels | no negative slack | -1.139 ns setup at ss (func, bist), hold +0.023 ns at ff; partition boundary setup +0.961 ns, hold +0.384 ns; shift passes | `make flat-timing`, routed databases of run N |
+| scan shift through every chain | every chain | 56 chains pass (6 in the partition, 50 at the top, 138 to 556 flops) | `make scan-shift`, routed netlists of run N |
 | no control output unknown after reset | none | 0 of 52 bits | `make four-state`, commit c1bfba5 |
-| idle power in a downlink slot | 15% of full load | 2.74% (3.646 mW against 133.01 mW, typical corner) on the routed netlists with parasitics; run L, before the new gates, 15.27% | `make idle-power IDLE_POWER_STAGE=final`, run M |
-| SRAM read data at ss, clock-to-output x2.1 (review R13) | no negative slack | +2.739 ns (u_weights), 320 paths | `make sram-capture`, run M |
-| coverage, lines and branches | 90% | passes at both levels | `signoff run` of run M and of the partition at commit 232b94b |
-| top's own cells (size check) | 210,000 (1.5 x the locked 140,000) | 76,349 at synthesis | `signoff run signoff/combiner.toml`, run M |
+| idle power in a downlink slot | 15% of full load | 2.46% (3.284 mW against 133.388 mW, typical corner) on the routed netlists with parasitics; run L, before the new gates, 15.27% | `make idle-power IDLE_POWER_STAGE=final`, run N |
+| SRAM read data at ss, clock-to-output x2.1 (review R13) | no negative slack | +2.732 ns, 320 paths | `make sram-capture`, run N |
+| coverage, lines and branches | 90% | passes at both levels | `signoff run` of run N at both levels |
+| top's own cells (size check) | 210,000 (1.5 x the locked 140,000) | 76,349 at synthesis | `signoff run signoff/combiner.toml`, run N |
 
 ## Documents
 
@@ -92,9 +88,10 @@ check. It ends with a line `N passed, M failed`.
 
 ## Status
 
-Figures come from the runs and commits that the table names. Run M was
-built by the flow of commit 8fcb105 on the RTL of commit 9207d7f; the
-documents and scripts of later commits did not change its inputs.
+Figures come from the runs and commits that the table names. Run N was
+built by the flow of commit 18310cd on the RTL of commit 9207d7f, from an
+empty build folder; the documents and scripts of later commits did not
+change its inputs.
 
 Closed:
 
@@ -108,10 +105,10 @@ Closed:
   mutants (top 28 of 30, partition 29 of 30), coverage, equivalence and the
   four-state check pass.
 - The partition from RTL to GDS, with SIGNOFF PASS.
-- The top from RTL to GDS by `make` (run M), with a full sign-off run
+- The top from RTL to GDS by `make` (run N), with a full sign-off run
   recorded (SIGNOFF OPEN): LVS, DRC, routing, IR drop, crossings, all 24
   gate-level runs, mutants, equivalence and coverage pass.
-- Idle power: 2.74% on run M's routed netlists (limit 15%).
+- Idle power: 2.46% on run N's routed netlists (limit 15%).
 - Scan shift (all 56 chains), the SRAM half-cycle read check and the
   four-state check pass; `make handoff` writes both levels' views.
 - Each own check (scan shift, flat timing, four-state, idle power, SRAM
@@ -119,41 +116,40 @@ Closed:
   top's sign-off configuration and was seen failing with it on run L's
   build.
 
-Open. Each row of `signoff/pending`, with its figure and cause (run M):
+Open. Each row of `signoff/pending`, with its figure and cause (run N):
 
 | row | figure | cause |
 |---|---|---|
-| `combiner:slack:setup/*` | -2.26 ns at ss in func and bist, 94 endpoints, TNS -42.6 ns (run L: -1.875 ns, 190, -60.87) | incremental global routes after the flow's repair take nets round the full spine (247 nets over 500 um and 1.5 times their pins' span), untimed where they came from the diode rounds (run N's estimate after them: -0.650 ns); detailed routing follows the guides on every net. The worst path is the rotation cell's operand select. |
-| `combiner:electrical:slew/*` | 1,480 pins over 1 ns at ss, worst 4.3 ns | the same detoured nets (net21463: 440 um between pins, 3,693 um routed) |
-| `combiner:electrical:capacitance/*` | 30 drivers over their limit at ss, worst 777.9 fF | the same detoured nets |
-| `combiner:antenna` | 170 nets (run L 308) | 11,690 diodes at global routing left 5 nets; detailed routing lengthened the rest |
-| `combiner:clocks:port_skew/*` | 0.684 ns about the mean arrival at ss (limit 0.5; run L 1.09) | the tree is not balanced for port registers; `u_capture.t1_slot` is clocked latest |
-| `combiner:clocks:slew/*` | 748 ps at tt on 187 pins (limit 150; run L 333 ps on 11) | free-clock leaves left behind by the new gates, worst at `u_capture.t1_slot` |
+| `combiner:slack:setup/*` | -1.147 ns at ss in func and bist, 50 endpoints, TNS -28.4 ns (run M: -2.26 ns, 94, -42.6) | the flow's incremental global routes after its repair take nets round the full spine (220 nets over 500 um and 1.5 times their pins' spanning tree); detailed routing follows the guides. The worst path is in the rotation cell's operand select (`u_qr.rotation[1].u_cell.issue_slot[0]` to `b_0[7]`). |
+| `combiner:electrical:slew/*` | 647 pins over 1 ns at ss (273 at tt, 146 at ff), worst 3.48 ns | the same detoured nets (net16191: 373 um of guides before the last diode round, 2,836 um after) |
+| `combiner:electrical:capacitance/*` | 6 drivers over their limit at ss, worst 597.6 fF | the same detoured nets |
+| `combiner:antenna` | 148 nets (run M 170) | diodes before the flow's global route and one round after its repair left 48 nets; detailed routing lengthened the rest, and no repair round after routing converges yet |
+| `combiner:clocks:port_skew/*` | 0.550 ns about the mean arrival at ss (limit 0.5; run M 0.684) | the beam output registers sit behind the `out_clk` gate, whose tree adds its delay; the tree is not balanced for port registers |
+| `combiner:clocks:slew/*` | 221 ps at tt on 235 pins (limit 150; run M 748 ps on 187) | the small trees' registers now sit on their nearest taps, but a tap can take 1.5 times its tree's mean load, and the gated trees' leaves are not repaired |
 
-Run N (flow of commit 18310cd, `runs/combiner_route.rst`) found where
-the detours come from: each round of antenna diodes after the flow's repair
-moves cells and routes their nets again incrementally where the spine has
-no track left, and nothing timed those routes (the estimate right after the
-diodes read -0.650 ns and 3.35 ns of slew at place20812/A). The diodes now
-go in before the flow's global route, so that the flow's repair and its
-figures see the final routes (+0.233 ns setup, 386 slew pins, 48 antenna
-nets at the stage's end). 220 nets are still routed over 500 um and 1.5
-times their pins' spanning tree, because the repair's own incremental
-routes meet the same full spine. Run N also moves the registers of the
-small clock trees (`clk`'s 193 free registers, `ring_clk`, `bist_clk`) to
-their nearest taps: on the tree's database the worst port register came
-from +0.882 to +0.521 ns after the mean at ss, and the worst clock-pin slew
-at tt on `clk`'s taps from 0.557 to 0.240 ns (placement parasitics). The
-beam output registers on `out_clk` remain 0.516 ns after the mean.
+Run N (`runs/combiner_route.rst`) found where the detours come from. Each
+round of antenna diodes after the flow's repair moves cells and routes
+their nets again incrementally where the spine has no track left, and in
+run M nothing timed those routes (the estimate right after the diodes read
+-0.650 ns and 3.35 ns of slew at place20812/A). The diodes now go in before
+the flow's global route, so that the flow's repair and its figures see the
+final routes (+0.233 ns at the end of global routing). 220 nets are still
+routed over 500 um and 1.5 times their pins' spanning tree, because the
+repair's own incremental routes meet the same full spine. Run N also moves
+the registers of the small clock trees (`clk`'s 193 free registers,
+`ring_clk`, `bist_clk`) to their nearest taps, which took the port-register
+skew from 0.684 to 0.550 ns and the clock slew from 748 to 221 ps.
 
-Flat timing across both levels gives the same setup miss (-2.263 ns at ss
+Flat timing across both levels gives the same setup miss (-1.139 ns at ss
 in func and bist) and fails; hold and shift pass. The ECO round after
-routing (`flow/combiner/route_eco.tcl`) repaired run L's extracted wires to
-+0.01 ns, but the router then stopped with DRT-0206, so it is not in the
-flow (`runs/combiner_route.rst`). The detours have had three well-founded
-attempts (runs L, M and N); the next step is placement that leaves the
-spine tracks above `u_beam3`, where the rotation cells' operand select and
-the factor copy sit.
+routing (`flow/combiner/route_eco.tcl`) repaired run N's extracted wires
+to 0.00 ns with 4 buffers and 39 resized cells, but its incremental
+detailed route did not converge (1.27 million violations after two passes,
+against 89,933 for a route from nothing), so it is not in the flow. The
+detours have had three well-founded attempts (runs L, M and N); the next
+step is placement that leaves tracks in the spine above `u_beam3`, where
+the rotation cells' operand select and the factor copy sit, and an
+incremental route that keeps the untouched wires.
 
 Other open items:
 
