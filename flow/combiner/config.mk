@@ -85,10 +85,12 @@ export POST_GLOBAL_ROUTE_TCL = $(COMBINER_FLOW)/post_global_route.tcl
 # The stock repair after detailed routing lets the legalizer move placed
 # cells, and each of its rounds routed their nets again for 20 to 60
 # minutes without converging (run J, runs/combiner_route.rst). It is off;
-# the nets that still break the antenna rule after detailed routing are
-# listed misses until an ECO round mends them (flow/combiner/route_eco.tcl,
-# not yet in the flow).
+# the ECO stage below puts diodes on the routed wires with every placed
+# cell held, and routes only the nets that changed.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+# The ECO stage on the routed wires, in the detailed router's own session
+# (flow/combiner/route_eco.tcl, run O on).
+export POST_DETAIL_ROUTE_TCL = $(COMBINER_FLOW)/post_detail_route.tcl
 
 # Run L, on the routed partition's abstract, ended global routing with an
 # overflow of 45 at the north-east corner of u_beam3, and of 13 after 50

@@ -1,92 +1,439 @@
-# One ECO round on the routed top, after detailed routing.
+# The ECO stage of the top: one round on the routed database, in the
+# detailed router's own session (POST_DETAIL_ROUTE_TCL,
+# flow/combiner/post_detail_route.tcl).
 #
-# Run K (runs/combiner_route.rst) routed clean, but detailed routing took
-# some nets far round their global routes: net17448, 602 um between its
-# pins, was routed over 3,611 um, and its buf_2 then drove 0.68 pF with a
-# 5.1 ns slew. The extracted wires gave 839 slew and 35 capacitance misses
-# and a setup slack of -2.78 ns where global routing had read +0.013 ns, and
-# 308 nets broke the antenna rule. The stock flow has no step between
-# detailed routing and fill that could mend them, so this round:
+# Why a round after routing at all: global routing reads the top within
+# 0.25 ns of met (runs L to N), but the nets that its incremental routes
+# take round the full spine come out of extraction with slew, capacitance
+# and setup misses (run N at sign-off: -1.147 ns, 647 slew and 6
+# capacitance pins at ss), detailed routing lays some nets out so that they
+# break the antenna rule (148 in run N), and the clock tree leaves 235 leaf
+# pins over 150 ps at tt and the beam output registers 0.55 ns after the
+# port registers' mean at ss (runs/combiner_route.rst, run N).
 #
-#  1. extracts the routed wires with each corner's rules,
-#  2. repairs slew, capacitance, setup and hold on the extracted parasitics,
-#  3. legalizes only the new and resized cells, removes the wires of every
-#     net whose cells changed or moved, routes those nets again globally,
-#  4. and routes in detail once more.
+# Why in the router's session: the detailed router reads the wires of a
+# routed database that a new session loads so that they no longer match
+# what it wrote (the fifth trial, on run N's 5_2_route.odb: 1.19 million um
+# of met1 read back where 2.07 million were written, 0.68 million um more
+# met2, and 1.28 million violations after the first pass; the trials on
+# runs K and L failed alike). In its own session it keeps its routes, and a
+# second detailed_route routes only the nets whose wires were removed.
 #
-# Meant for the detailed-route hook (POST_DETAIL_ROUTE_TCL), and NOT YET IN
-# THE FLOW: in its third trial on run K's routed database the router's first
-# pass after the edits ended with 1,027,377 violations (521,018 of them
-# met2 shorts), against 83,499 for a route from nothing, and the trial was
-# stopped. That trial put diodes on first, with repair_antennas on a
-# database that had no global routes in the session; the step is gone.
-# The fourth trial, on run L, repaired the extracted wires from -1.88 to
-# +0.01 ns setup (1,011 slew and 34 capacitance misses mended, 137 buffers,
-# 808 resized cells), but the router then stopped with DRT-0206
-# (checkConnectivity) on the output nets of new hold buffers.
+# The round:
+#  1. extracts the wires at the slow corner with the maximum rules and at
+#     the fast corner with the minimum rules, each via cut with the kit's
+#     resistance, and reports timing and the electrical misses;
+#  2. puts diodes on the nets that break the antenna rule on their routed
+#     wires, with every placed cell held where it is;
+#  3. mends the clock tree: the delay buffer that feeds the output clock
+#     gate alone goes (the reason is in bypass_gate_delay), and each leaf
+#     net whose sinks see more slew than clock_slew at the slow corner gets
+#     a copy of its driver beside its far group of sinks;
+#  4. repairs slew and capacitance, then setup and hold, on the extracted
+#     wires;
+#  5. places the new and changed cells with every other cell held, removes
+#     the wires of every net whose pins changed or moved, routes those nets
+#     globally and then in detail;
+#  6. extracts again and reports.
 
 namespace eval route_eco {
+    # ohms for one cut of each via layer, as the SkyWater kit gives them;
+    # the technology LEF has none, and extraction reads them from the layer
+    variable cut_ohms {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
+    variable rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
     variable slew_margin 20
     variable cap_margin 20
+    # room for the changed nets' new routes, which repair times without
+    # wires, and for the detailed router's own choices
+    variable setup_margin 0.1
+    variable hold_margin 0.05
+    # clock-pin slew at ss that goes with 150 ps at tt: in run N's sign-off
+    # parasitics every clock pin over 150 ps at tt was over 0.234 ns at ss;
+    # 0.20 ns leaves about 15% in hand
+    variable clock_slew 0.20
+    variable antenna_margin 20
+    variable antenna_rounds 1
+    variable route_retries 3
+    variable log_prefix "route_eco:"
+    # a trial on a loaded database stops before routing (ROUTE_ECO_DRY=1)
+    variable dry [expr {[info exists ::env(ROUTE_ECO_DRY)] && $::env(ROUTE_ECO_DRY)}]
 }
 
-proc route_eco::placement {block} {
-    set state [dict create]
+proc route_eco::say {text} {
+    variable log_prefix
+    puts "$log_prefix $text"
+}
+
+# --- extraction -------------------------------------------------------
+
+proc route_eco::extract {tag} {
+    variable cut_ohms
+    variable rules
+    set tech [ord::get_db_tech]
+    set saved {}
+    foreach {name ohms} $cut_ohms {
+        set layer [$tech findLayer $name]
+        lappend saved $layer [$layer getResistance]
+        $layer setResistance $ohms
+    }
+    variable corner_defined
+    if {![info exists corner_defined]} {
+        define_process_corner -ext_model_index 0 X
+        set corner_defined 1
+    }
+    foreach {corner model} {slow max fast min} {
+        extract_parasitics -ext_model_file $rules.$model.calibre
+        set spef $::env(RESULTS_DIR)/5_2_route_eco_${tag}_$corner.spef
+        write_spef $spef
+        read_spef -corner $corner $spef
+        file delete $spef
+    }
+    foreach {layer ohms} $saved {
+        $layer setResistance $ohms
+    }
+}
+
+proc route_eco::report {label} {
+    say "timing $label"
+    report_worst_slack -max -digits 3
+    report_worst_slack -min -digits 3
+    report_tns -digits 3
+    say "$label: setup endpoints failing [sta::endpoint_violation_count max], hold [sta::endpoint_violation_count min]"
+    say "$label: slew pins over [sta::max_slew_violation_count], capacitance [sta::max_capacitance_violation_count]"
+}
+
+# --- the state of placement and connections ---------------------------
+
+proc route_eco::snapshot {block} {
+    set insts [dict create]
     foreach inst [$block getInsts] {
-        dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+        dict set insts [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
     }
-    return $state
-}
-
-# every placed cell locked while DPL places only the cells that changed
-proc route_eco::legalize {block before} {
-    set locked {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} {
-            continue
-        }
-        if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-            continue
-        }
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-}
-
-# Two trials of this round on run K stopped the router with DRT-1010 (a
-# wire step that is not orthogonal) as it read back wires of 39 nets that
-# no edit had touched, such as scan_out[10]; every one of them had a point
-# with an extension (POINT_EXT), like 1,592 of run K's 87,274 nets. Those
-# wires go too, and their nets are routed again.
-proc route_eco::remove_extended_wires {block} {
-    set removed 0
-    set decoder [odb::dbWireDecoder]
+    set nets [dict create]
     foreach net [$block getNets] {
         if {[$net getSigType] in {POWER GROUND}} {
             continue
         }
-        set wire [$net getWire]
-        if {$wire eq "NULL"} {
+        set terms {}
+        foreach iterm [$net getITerms] {
+            lappend terms [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }
+        dict set nets [$net getName] [lsort $terms]
+    }
+    return [list $insts $nets]
+}
+
+proc route_eco::changed_insts {block before} {
+    set insts [lindex $before 0]
+    set changed [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+        if {![dict exists $insts $name] || [dict get $insts $name] ne $now} {
+            dict set changed $name $inst
+        }
+    }
+    return $changed
+}
+
+# nets that are new, whose pins changed, or whose pins sit on a cell that
+# is new, resized or moved
+proc route_eco::dirty_nets {block before} {
+    set nets [lindex $before 1]
+    set changed [changed_insts $block $before]
+    set dirty [dict create]
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
             continue
         }
-        $decoder begin $wire
-        set extended 0
-        while {1} {
-            set op [$decoder next]
-            if {$op == $odb::dbWireDecoder_END_DECODE} {
-                break
-            }
-            if {$op == $odb::dbWireDecoder_POINT_EXT} {
-                set extended 1
-                break
+        set name [$net getName]
+        set terms {}
+        set moved 0
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend terms [$inst getName]/[[$iterm getMTerm] getName]
+            if {[dict exists $changed [$inst getName]]} {
+                set moved 1
             }
         }
-        if {$extended} {
+        if {$moved || ![dict exists $nets $name] || [dict get $nets $name] ne [lsort $terms]} {
+            dict set dirty $name $net
+        }
+    }
+    return $dirty
+}
+
+# every placed cell that existed before and is unchanged stays put
+proc route_eco::hold_cells {block before} {
+    set insts [lindex $before 0]
+    set held {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $insts $name]} {
+            continue
+        }
+        set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+        if {[dict get $insts $name] ne $now} {
+            continue
+        }
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+    return $held
+}
+
+proc route_eco::release_cells {held} {
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+proc route_eco::legalize {block before} {
+    set held [hold_cells $block $before]
+    # the flow's padding, which its route stage no longer holds (0 here)
+    set pad 0
+    if {[info exists ::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)]} {
+        set pad $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+    }
+    set_placement_padding -global -left $pad -right $pad
+    detailed_placement
+    release_cells $held
+    check_placement -verbose
+}
+
+# --- the clock tree ---------------------------------------------------
+
+proc route_eco::driver_iterm {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc route_eco::input_iterm {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc route_eco::centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# The output clock gate (u_gate_out) clocks the 129 beam output registers.
+# The tree builder balanced its branch against the mean latency of all
+# 14,000 clock pins with seven delay buffers ahead of the gate, so in run N
+# the beam output registers came 0.55 ns after the mean of the registers on
+# port paths at ss (latest u_beam_out.beam_data[91], 6.476 against 5.926
+# ns; sign-off's clocks check), and their branch holds no register that
+# meets a port from another branch. The last delay buffer, which feeds the
+# gate alone over a long wire (0.37 ns at ss), goes: the gate takes the
+# clock from the buffer before it.
+proc route_eco::bypass_gate_delay {block gate_name} {
+    set gate [$block findInst $gate_name]
+    if {$gate eq "NULL"} {
+        error "route_eco: no clock gate $gate_name"
+    }
+    set clock_pin [$gate findITerm CLK]
+    set net [$clock_pin getNet]
+    set driver [driver_iterm $net]
+    if {$driver eq ""} {
+        error "route_eco: nothing drives the clock of $gate_name"
+    }
+    set buffer [$driver getInst]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {$iterm ne $driver && ![string match *diode* [[[$iterm getInst] getMaster] getName]]} {
+            lappend loads $iterm
+        }
+    }
+    if {![string match delaybuf_* [$buffer getName]] || [llength $loads] != 1} {
+        say "clock gate $gate_name: its clock comes from [$buffer getName], which drives [llength $loads] cells; left alone"
+        return 0
+    }
+    set upstream [[input_iterm $buffer] getNet]
+    set buffer_name [$buffer getName]
+    set moved {}
+    foreach iterm [$net getITerms] {
+        if {$iterm ne $driver} {
+            lappend moved $iterm
+            $iterm disconnect
+        }
+    }
+    [input_iterm $buffer] disconnect
+    $driver disconnect
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    foreach iterm $moved {
+        $iterm connect $upstream
+    }
+    say "clock gate $gate_name: delay buffer $buffer_name removed, clock now from [$upstream getName]"
+    return 1
+}
+
+# Leaf nets of the tree (a clock buffer driving register clock pins) whose
+# worst sink slew at the slow corner is over clock_slew. The sinks are split
+# where they lie furthest apart along the longer side of their box, and a
+# copy of the driver, fed from the driver's own input, takes the group
+# further from the driver, beside that group's centre. Both keep the
+# driver's stage count, so the arrival moves little.
+proc route_eco::split_slow_leaves {block} {
+    variable clock_slew
+    set leaves [dict create]
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver [driver_iterm $net]
+        if {$driver eq "" || ![string match *clkbuf* [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        # a net of the tree that reaches a register's or a clock gate's
+        # clock pin (CLK) and no macro; its other loads, such as the
+        # inverters of falling-edge registers, move with their group
+        set worst 0.0
+        set sinks {}
+        set leaf 1
+        foreach iterm [$net getITerms] {
+            if {$iterm eq $driver} {
+                continue
+            }
+            set master [[$iterm getInst] getMaster]
+            if {[string match *diode* [$master getName]]} {
+                continue
+            }
+            if {[$master isBlock]} {
+                set leaf 0
+                break
+            }
+            lappend sinks $iterm
+            if {[[$iterm getMTerm] getName] ne "CLK"} {
+                continue
+            }
+            set pin [get_pins -quiet [[$iterm getInst] getName]/CLK]
+            if {$pin eq ""} {
+                continue
+            }
+            # the largest of the corners', which is the slow corner's
+            set slew [get_property $pin slew_max]
+            if {$slew > $worst} {
+                set worst $slew
+            }
+        }
+        if {!$leaf} {
+            continue
+        }
+        if {$worst > $clock_slew && [llength $sinks] >= 2} {
+            dict set leaves [$net getName] [list $net $driver $sinks $worst]
+        }
+    }
+    set count 0
+    dict for {name entry} $leaves {
+        lassign $entry net driver sinks worst
+        set buffer [$driver getInst]
+        # order the sinks along the longer side of their box
+        set xs {}
+        set ys {}
+        foreach iterm $sinks {
+            lassign [centre [$iterm getInst]] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        set horizontal [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        set keyed {}
+        foreach iterm $sinks x $xs y $ys {
+            lappend keyed [list [expr {$horizontal ? $x : $y}] $iterm $x $y]
+        }
+        set keyed [lsort -real -index 0 $keyed]
+        # the widest gap between neighbours splits the sinks in two
+        set cut 1
+        set widest -1
+        for {set i 1} {$i < [llength $keyed]} {incr i} {
+            set gap [expr {[lindex $keyed $i 0] - [lindex $keyed [expr {$i - 1}] 0]}]
+            if {$gap > $widest} {
+                set widest $gap
+                set cut $i
+            }
+        }
+        set low [lrange $keyed 0 [expr {$cut - 1}]]
+        set high [lrange $keyed $cut end]
+        # the group whose centre lies further from the driver moves
+        lassign [centre $buffer] bx by
+        set far {}
+        set far_distance -1
+        foreach group [list $low $high] {
+            set sx 0
+            set sy 0
+            foreach item $group {
+                set sx [expr {$sx + [lindex $item 2]}]
+                set sy [expr {$sy + [lindex $item 3]}]
+            }
+            set cx [expr {$sx / [llength $group]}]
+            set cy [expr {$sy / [llength $group]}]
+            set distance [expr {abs($cx - $bx) + abs($cy - $by)}]
+            if {$distance > $far_distance} {
+                set far_distance $distance
+                set far [list $group $cx $cy]
+            }
+        }
+        lassign $far group cx cy
+        set copy_name eco_clk_[incr count]_[$buffer getName]
+        set copy [odb::dbInst_create $block [$buffer getMaster] $copy_name]
+        set copy_net [odb::dbNet_create $block eco_clknet_${count}_$name]
+        $copy_net setSigType CLOCK
+        set input [[input_iterm $buffer] getNet]
+        foreach iterm [$copy getITerms] {
+            set mterm [$iterm getMTerm]
+            if {[$mterm getSigType] in {POWER GROUND}} {
+                continue
+            }
+            if {[$mterm getIoType] eq "INPUT"} {
+                $iterm connect $input
+            } elseif {[$mterm getIoType] eq "OUTPUT"} {
+                $iterm connect $copy_net
+            }
+        }
+        foreach item $group {
+            set iterm [lindex $item 1]
+            $iterm disconnect
+            $iterm connect $copy_net
+        }
+        $copy setLocation [expr {int($cx)}] [expr {int($cy)}]
+        $copy setPlacementStatus PLACED
+        say [format "clock leaf %s: worst sink slew %.3f ns at ss, %d of %d sinks to %s" \
+            $name $worst [llength $group] [llength $sinks] $copy_name]
+    }
+    return $count
+}
+
+# --- routing ----------------------------------------------------------
+
+# The global router's incremental routes stopped with GRT-0183 (heap
+# underflow in its 3D maze) on a clock net with the tree's non-default rule
+# in the first trial of this round on run N's database. The rules come off
+# every net; the wires laid out with them stay as they are.
+proc route_eco::clear_rules {block} {
+    set cleared 0
+    foreach net [$block getNets] {
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            $net setNonDefaultRule NULL
+            incr cleared
+        }
+    }
+    return $cleared
+}
+
+proc route_eco::remove_wires {dirty} {
+    set removed 0
+    foreach net [dict values $dirty] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
             incr removed
         }
@@ -94,72 +441,128 @@ proc route_eco::remove_extended_wires {block} {
     return $removed
 }
 
+# The detailed router can stop with DRT-1231 on a pin that has no access
+# point. Its message is read back from a copy of the log, the pin's net
+# loses its wires too and the router runs again.
+proc route_eco::route {block} {
+    variable route_retries
+    set copy $::env(REPORTS_DIR)/eco_route.log
+    for {set try 0} {$try <= $route_retries} {incr try} {
+        utl::teeFileBegin $copy
+        set failed [catch {detailed_route {*}$::all_args} message]
+        utl::teeFileEnd
+        if {!$failed} {
+            return
+        }
+        set in [open $copy]
+        set text [read $in]
+        close $in
+        if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin_name]} {
+            error $message
+        }
+        set slash [string last / $pin_name]
+        set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+        set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+        say "detailed route: no access point at $pin_name; the wires of [$net getName] go and the router runs again"
+        remove_wires [dict create [$net getName] $net]
+    }
+    error "route_eco: detailed routing failed [expr {$route_retries + 1}] times"
+}
+
+proc route_eco::antenna_nets {} {
+    set file $::env(REPORTS_DIR)/eco_antennas.log
+    set reported [check_antennas -report_file $file]
+    set count 0
+    set in [open $file]
+    while {[gets $in line] >= 0} {
+        if {[regexp {^\s*Net:?\s} $line]} {
+            incr count
+        }
+    }
+    close $in
+    if {[string is integer -strict $reported] && $reported != $count} {
+        error "route_eco: check_antennas gave $reported nets, its report lists $count"
+    }
+    return $count
+}
+
+proc route_eco::diodes {block} {
+    variable antenna_margin
+    set before [snapshot $block]
+    set held [hold_cells $block $before]
+    repair_antennas -diode_only -iterations 1 -ratio_margin $antenna_margin
+    release_cells $held
+    return [dict size [changed_insts $block $before]]
+}
+
+# --- the round --------------------------------------------------------
+
+# Legalizes the new and changed cells, removes the wires of every net that
+# changed and routes those nets, globally and then in detail.
+proc route_eco::finish_pass {block before label} {
+    variable dry
+    legalize $block $before
+    global_connect
+    set dirty [dirty_nets $block $before]
+    say "$label: [dict size [changed_insts $block $before]] cells new or changed, [dict size $dirty] nets to route, [remove_wires $dirty] wires removed"
+    global_route -end_incremental
+    if {$dry} {
+        say "$label: trial, no detailed routing"
+        return
+    }
+    route $block
+}
+
 proc route_eco::run {} {
     variable slew_margin
     variable cap_margin
+    variable setup_margin
+    variable hold_margin
+    variable antenna_rounds
+    variable dry
     set block [ord::get_db_block]
 
-    # the slow corner's wires with the maximum rules, the fast one's with the
-    # minimum; the platform's own rules file stands in RCX_RULES otherwise
-    set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
-    define_process_corner -ext_model_index 0 X
-    foreach {corner model} {slow max fast min} {
-        extract_parasitics -ext_model_file $rules.$model.calibre
-        write_spef $::env(RESULTS_DIR)/5_2_route_eco_$corner.spef
-    }
-    foreach corner {slow fast} {
-        read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route_eco_$corner.spef
-    }
-    report_worst_slack -max
-    report_check_types -max_slew -max_capacitance
+    extract before
+    report "before the round"
+    say "non-default rules taken off [clear_rules $block] nets"
 
-    set before [placement $block]
+    # first pass: diodes and the clock tree, routed and extracted before
+    # any data path is repaired, since a changed net has no parasitics
+    # until it is routed again
+    set state [snapshot $block]
+    say "diodes on routed wires: [diodes $block] cells added"
+    global_route -start_incremental
+    bypass_gate_delay $block u_gate_out.u_cell
+    say "clock leaves split: [split_slow_leaves $block]"
+    finish_pass $block $state "clock tree and diodes"
+    if {!$dry} {
+        extract clock
+    }
+    report "after the clock tree and diodes"
+
+    # second pass: slew, capacitance, setup and hold on the data nets
+    set state [snapshot $block]
     global_route -start_incremental
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
-    repair_timing -setup -setup_margin 0 -skip_buffer_removal -verbose
-    # No hold repair here: in the fourth trial the router stopped with
-    # DRT-0206 on the output nets of the new hold buffers, and hold had
-    # +0.03 ns or more at sign-off in runs L and M.
-    report_worst_slack -max
-    report_worst_slack -min
-    # the flow's padding, which its route stage no longer holds (0 here)
-    set pad 0
-    if {[info exists ::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)]} {
-        set pad $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+    repair_timing -setup -setup_margin $setup_margin -verbose
+    repair_timing -hold -hold_margin $hold_margin -verbose
+    report "after repair, before routing"
+    finish_pass $block $state "repair"
+    if {$dry} {
+        return
     }
-    set_placement_padding -global -left $pad -right $pad
-    legalize $block $before
-    # the new cells' supply pins
-    global_connect
 
-    # the wires of every net on a new, resized or moved cell go
-    set dirty [dict create]
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-        if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-            continue
+    for {set round 1} {$round <= $antenna_rounds} {incr round} {
+        set nets [antenna_nets]
+        say "after detailed routing: $nets nets break the antenna rule"
+        if {$nets == 0} {
+            break
         }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-                dict set dirty [$net getName] $net
-            }
-        }
+        set state [snapshot $block]
+        say "diodes, round $round: [diodes $block] cells added"
+        set dirty [dirty_nets $block $state]
+        say "diodes, round $round: [dict size $dirty] nets to route, [remove_wires $dirty] wires removed"
+        route $block
     }
-    set destroyed 0
-    foreach net [dict values $dirty] {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr destroyed
-        }
-    }
-    puts "route_eco: [dict size $dirty] nets changed, $destroyed wires removed"
-    set extended [remove_extended_wires $block]
-    puts "route_eco: $extended more wires removed for their extended points"
-    global_route -end_incremental
-    detailed_route {*}$::all_args
+    say "at the end: [antenna_nets] nets break the antenna rule"
 }
-
-route_eco::run
