@@ -186,7 +186,7 @@ Findings on the top clock gates
 -------------------------------
 
 The five gates added to the top after the freeze were checked against the
-requirements from the change alone. Every finding below is open.
+requirements from the change alone. The status of each finding is given in its fix column.
 
 .. list-table::
    :header-rows: 1
@@ -238,10 +238,16 @@ requirements from the change alone. Every finding below is open.
        or solver gate" means ``en_qr`` or ``en_solver`` high, one edge ahead
        of the register file gate.
      - low
-     - Open. Give each condition as the signal that the enable register
-       samples, and state that a gate passes an edge when a condition held
-       in one of the idle-time cycles before it, in reset, or in test mode.
-     - none yet (the clock-stop assertion of C3)
+     - Resolved in the specification (Clock gating): each gate's conditions
+       are the signals that its enable register or quiet-cycle counter
+       samples, listed with their drivers and meanings, and a gate passes an
+       edge when a condition held in a cycle ending at one of the idle-time
+       edges before it, during a core reset and at the first edge after it,
+       and while ``test_mode`` is high.
+     - the tables compared by reading against the enable equations and
+       quiet-cycle counters of the symbol timing and the top's wiring of
+       their inputs; nothing simulated (the clock-stop assertion of C3 is
+       still to be written)
    * - C5
      - Glue assertions 17 and 18 restate the enable equations of the timing
        block, so they catch a wrong equation but not a missing condition,
@@ -263,6 +269,10 @@ requirements from the change alone. Every finding below is open.
        the solver, asserted only on the glue test's solver model, which this
        change altered to have it.
      - low
-     - Open. Assert in the solver unit test and the top bench that no weight
-       word follows a cycle with neither ``wl_pending`` nor a weight word.
-     - none yet (solver unit test assertion)
+     - Resolved in the solver unit test. At every weight word (``wl_valid``
+       not zero) the testbench requires ``wl_pending`` or a weight word in
+       the cycle before, and the run fails if it checked no weight word. The
+       check fails on a copy of the solver that raises ``wl_pending`` with
+       its first word. The top bench has no such assertion yet.
+     - solver unit test (weight word after a cycle without ``wl_pending``),
+       under Icarus and Verilator

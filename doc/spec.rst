@@ -584,10 +584,12 @@ Clock gating
 The ``clk`` root sits in the spine above the channel between ``u_beam1`` and
 ``u_beam2``. Eleven clock gates (``clock_gate`` on
 ``sky130_fd_sc_hd__sdlclkp``) stand beside the root, and each takes its enable
-from a register placed beside it. The enable register samples the gate's
-conditions at every edge, and the gate passes the next edge after each sample
-that is high. The conditions are chosen so that one of them is high in the
-cycle before each edge that the gated registers need.
+from a register placed beside it. The enable registers belong to the symbol
+timing (``timing``). Each samples its gate's conditions at every edge, or
+where the idle time is above 1 a count of the quiet cycles since the last
+condition, and the gate passes the next edge after each sample that is high.
+The conditions are chosen so that the gate passes every edge that the gated
+registers need.
 
 .. list-table::
    :header-rows: 1
@@ -598,24 +600,21 @@ cycle before each edge that the gated registers need.
      - idle time
    * - ``u_gate_beam0`` to ``u_gate_beam3``
      - partitions ``u_beam0`` to ``u_beam3``
-     - a valid beat or a swap marker at T1, a weight word, a pending weight
-       load
+     - ``t1_valid``, ``t1_swap``, ``wl_valid``, ``wl_pending``
      - 12
    * - ``u_gate_qr``
      - QR array
-     - a vector arriving for an offer or in the window sequence, a snapshot
-       in the array, a clear or rebuild pending or running, a busy solver, a
-       solve request
+     - ``qr_offer``, ``qr_empty`` low, ``solver_busy``, ``solve_req``
      - 1
    * - ``u_gate_solver``
      - solver
-     - a busy solver, a pending weight load, a weight word, a solve start or
-       request, a swap marker at T1 or sent, a BIST start, an abort
+     - ``solver_busy``, ``wl_pending``, ``wl_valid``, ``solve_start``,
+       ``solve_req``, ``t1_swap``, ``swap_sent``, ``bist_rise``,
+       ``solver_abort``
      - 1
    * - ``u_gate_broadcast``
      - T2 and T3 of the sample broadcast
-     - ``samp_valid`` or ``sym_strobe`` at the pins, a pending weight load, a
-       weight word
+     - ``samp_valid``, ``sym_strobe``, ``wl_pending``, ``wl_valid``
      - 3
    * - ``u_gate_out``
      - T4 (``beam_out``)
@@ -624,44 +623,137 @@ cycle before each edge that the gated registers need.
    * - ``u_gate_memory``
      - the five SRAM collars (macro clocks, capture registers, BIST select)
        and the snapshot's assembly and oldest-vector registers
-     - ``samp_valid`` at the pin, a window sequence starting or running, a
-       request or grant at the codebook or weights arbiter, the BIST start
-       pulse, a BIST run
+     - ``samp_valid``, ``window_busy``, ``memory_request``, ``bist_start``,
+       ``bist_busy``
      - 1
    * - ``u_gate_bist``
      - BIST controller
-     - a ring request in the core (``bus_req``), the BIST start pulse, a BIST
-       run
+     - ``bus_req``, ``bist_start``, ``bist_busy``
      - 1
    * - ``u_gate_registers``
      - register file
-     - a synchronized ring request or an access still active in the bridge,
-       a valid beat or a strobe at T1, an open QR or solver gate
+     - ``bus_busy``, ``t1_valid``, ``t1_strobe``, ``en_qr``, ``en_solver``
      - 1
 
-The idle time is the number of edges that a gate passes after the edge that
-ends the last cycle in which one of its conditions holds. A partition gate
-opens one edge before P1 needs the clock, and its 12 edges let the pipeline
-drain before it closes. The T4 gate has the same enable, because T4 takes
-only what the partitions send. The QR gate stays open for the solver's copy
-request and while an offered vector arrives, so ``snap_ready`` is live when
-the vector is accepted or dropped. The solver gate opens one cycle ahead of
-every pulse into the solver and stays open the cycle after.
+A condition holds in a cycle in which its signal is high, or low for
+``qr_empty``. ``wl_valid`` has one bit per partition and holds when any bit is
+high. The symbol timing takes ``qr_offer`` and ``qr_empty`` low as one input
+(``qr_busy``). The signals are listed below with the block that drives them
+and, where it differs, the name of its port.
 
-T2 and the snapshot's assembly register take a beat one edge after T1, so
-the broadcast and memory enables take ``samp_valid`` and ``sym_strobe`` at
-the pins, in parallel with T1. The broadcast gate stays open for three quiet
-cycles, so that T2 and then T3 take the idle values before it closes. A
-macro access follows its arbiter request by one cycle and the capture follows
-the grant, and a window access follows the start of its sequence. The
-register file gate opens on the synchronized ring request, one edge before
-``bus_req``, and stays open while the bridge holds the access active, so a
-ring access takes no more core cycles than on a free clock. The counters
-take pulses that follow a beat or a strobe at T1 by one edge, and pulses that
-the array and the solver launch under their own enables. The register file
-gate therefore also opens for a beat or a strobe at T1 and whenever the QR or
-solver gate is open. The BIST start pulse follows ``bus_req`` by one edge, so
-the BIST gate opens on every ring request and stays open for a run.
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - driven by
+     - meaning
+   * - ``samp_valid``
+     - pin
+     - a valid beat at the pins, one edge ahead of T1
+   * - ``sym_strobe``
+     - pin
+     - a symbol strobe at the pins
+   * - ``t1_valid``
+     - ``capture``
+     - a valid beat at T1
+   * - ``t1_strobe``
+     - ``capture``
+     - a symbol strobe at T1
+   * - ``t1_swap``
+     - ``timing``
+     - a strobe at T1 that sends the swap marker
+   * - ``swap_sent``
+     - ``timing``
+     - the cycle after ``t1_swap``, in which the solver clears its complete
+       flags
+   * - ``solve_start``
+     - ``timing``
+     - a strobe at T1 that requests a solve
+   * - ``solve_req``
+     - ``timing``
+     - the solve request into the solver, the cycle after ``solve_start``
+   * - ``bist_rise``
+     - ``timing``
+     - the first cycle of ``bist_busy``
+   * - ``solver_abort``
+     - ``timing``
+     - the abort into the solver, the cycle after ``bist_rise``
+   * - ``solver_busy``
+     - ``solver`` (``busy``)
+     - a solve running or a request held
+   * - ``wl_pending``
+     - ``solver``
+     - a weight load under way, up to its last word
+   * - ``wl_valid``
+     - ``solver``
+     - a weight word on the weight-load bus
+   * - ``qr_offer``
+     - ``snapshot``
+     - a vector arriving that will be offered, a window sequence running,
+       the cycle after a transfer into the array, a clear or rebuild pending
+       or running
+   * - ``qr_empty``
+     - ``qr_array`` (``empty``)
+     - low for a snapshot in the array or a clear of the array pending or
+       running
+   * - ``window_busy``
+     - ``snapshot``
+     - a window sequence starting or running
+   * - ``memory_request``
+     - ``combiner``
+     - a request or grant on either port of the codebook or weights arbiter
+   * - ``bist_start``
+     - ``reg_file``
+     - the BIST start pulse of a command write
+   * - ``bist_busy``
+     - ``mbist`` (``busy``)
+     - a BIST run
+   * - ``bus_req``
+     - ``ring_bridge``
+     - the first cycle of a ring access in the core
+   * - ``bus_busy``
+     - ``ring_bridge``
+     - the synchronized ring request, or an access still active in the bridge
+   * - ``en_qr``, ``en_solver``
+     - ``timing``
+     - the enable registers of the QR and solver gates
+
+The idle time is the number of edges that a gate passes after the edge that
+ends the last cycle in which one of its conditions holds. A gate therefore
+passes an edge when one of its conditions held in a cycle that ends at one of
+the N edges before it, N being its idle time. It also passes every edge during
+a core reset and the first edge after the reset, and every edge while
+``test_mode`` is high. The partition and T4 enables come from one counter of
+quiet cycles in the symbol timing, and the broadcast enable from another. A
+counter restarts at 0 in a cycle with a condition and stops when it reaches
+the idle time, and the enable register samples whether the counter's next
+value is below the idle time. The counters reset to the idle time, which means
+these gates pass one edge after a reset rather than their idle time.
+
+A partition gate opens one edge before P1 needs the clock, and its 12 edges
+let the pipeline drain before it closes. The T4 gate has the same enable,
+because T4 takes only what the partitions send. The QR gate stays open for
+the solver's copy request and while an offered vector arrives, so
+``snap_ready`` is live when the vector is accepted or dropped. The solver gate
+opens one cycle ahead of every pulse into the solver and stays open the cycle
+after.
+
+T2 and the snapshot's assembly register take a beat one edge after T1, so the
+broadcast enable takes ``samp_valid`` and ``sym_strobe`` at the pins, and the
+memory enable ``samp_valid``, in parallel with T1. The broadcast gate stays
+open for three quiet cycles, so that T2 and then T3 take the idle values
+before it closes. A macro access follows its arbiter request by one cycle and
+the capture follows the grant, and a window access follows the start of its
+sequence. The register file gate opens on the synchronized ring request, one
+edge before ``bus_req``, and stays open while the bridge holds the access
+active, so a ring access takes no more core cycles than on a free clock. The
+register file's counters take pulses that follow a beat or a strobe at T1 by
+one edge, and pulses that the array and the solver launch under their own
+enables. The register file enable therefore also samples ``t1_valid``,
+``t1_strobe``, ``en_qr`` and ``en_solver``, and its gate passes the edge after
+each edge that the QR or solver gate passes. ``bist_start`` follows
+``bus_req`` by one edge, so the BIST gate opens on every ring request and
+stays open for a run.
 
 Start events for a gated block are held as levels until it takes them, or
 the gate opens one cycle ahead of the pulse. The gates move no event by a
@@ -669,17 +761,17 @@ cycle, so latency, intervals and the BIST cycle count are those of a free
 clock. The registers that see every cycle stay on the free clock: T1 at the
 west edge, the symbol timing with the enable registers, the snapshot's
 control, the two SRAM arbiters, the core side of the ring bridge and the core
-reset synchronizer. Every enable register resets to 1, so every gate is open
-during a core reset and the gated registers see the reset with a running
-clock. The test enable of every gate is ``test_mode``, so every register is
-clocked in scan.
+reset synchronizer. Every enable register resets to 1, so the gated registers
+see a core reset with a running clock. The test enable of every gate is
+``test_mode``, so every register is clocked in scan.
 
 In a downlink slot the gates are closed between these events, each of which
 opens them for the edges given by the conditions and idle times above:
 
 * a symbol strobe opens the broadcast gate for 3 edges and the register file
   gate for 1,
-* a strobe with a swap due also opens the partition, T4 and solver gates,
+* a strobe that sends a swap marker also opens the partition, T4 and solver
+  gates,
 * a ring request opens the register file gate for the access and the BIST
   gate for 1 edge,
 * a ring access to the codebook or weights also opens the memory gate.

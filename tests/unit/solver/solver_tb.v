@@ -26,7 +26,9 @@ module solver_tb;
     integer failed = 0;
     integer active_case = -1;
 
-    task check(input condition, input [8*48-1:0] what, input integer value, input integer want);
+    // Automatic because several always blocks check in the same time step,
+    // and Icarus lets one call overwrite the arguments of a static task.
+    task automatic check(input condition, input [8*48-1:0] what, input integer value, input integer want);
         begin
             if (condition) begin
                 passed = passed + 1;
@@ -317,6 +319,19 @@ module solver_tb;
         end
     end
 
+    // The broadcast and partition gates open for a weight word only on
+    // wl_pending or a word in the cycle before, so every word must follow one.
+    reg     word_announced = 1'b0;
+    integer word_checks = 0;
+
+    always @(posedge clk) begin
+        if (wl_valid != 4'd0) begin
+            check(word_announced, "weight word after a cycle without wl_pending", wl_valid, 0);
+            word_checks <= word_checks + 1;
+        end
+        word_announced <= wl_pending || wl_valid != 4'd0;
+    end
+
     // stimulus
     integer index;
     integer mode;
@@ -435,6 +450,8 @@ module solver_tb;
             end
         end
 
+        $display("%0d weight words checked against wl_pending", word_checks);
+        check(word_checks > 0, "weight words checked against wl_pending", word_checks, 1);
         $display("%0d passed, %0d failed", passed, failed);
         $finish;
     end
