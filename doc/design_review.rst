@@ -257,12 +257,33 @@ requirements from the change alone. The status of each finding is given in its f
        the edges that they need, and the ring unit test clocks the register
        file from a stub enable whose events are placed by the stub.
      - medium
-     - Open. Add need-side assertions to the top bench: a ``memory_clk``
-       edge at every macro enable and at its capture, a ``bist_clk`` edge
-       at every ``bist_start``, and a ``register_clk`` edge at every counter
-       event.
-     - none yet (top bench assertions, each seen to fail once with one
-       enable condition removed)
+     - Partly resolved in glue unit test A. Its testbench now also places
+       the BIST and register file gates on the kit's cell model, and at every
+       edge that a consumer needs it requires an edge on that consumer's
+       gated clock. The needs come from models of the consumers rather than
+       from the enable equations: the codebook and weights ports behind their
+       arbiters, ring accesses from the synchronized request through
+       ``bus_ack`` with command writes that raise ``bist_start`` one edge
+       after ``bus_req``, and the solver's ``solve_done`` after its last
+       weight word. Each assertion fails on a copy of the timing block with
+       one condition removed: ``memory_request`` from the memory enable
+       fails 20, ``bist_start`` or ``bist_busy`` from it fails 21,
+       ``bus_req``, ``bist_start`` or ``bist_busy`` from the BIST enable
+       fails 22, ``en_qr`` or ``en_solver`` from the register file enable
+       fails 23, and ``bus_busy`` fails 24. Removing ``t1_valid`` or
+       ``t1_strobe`` from the register file enable fails none of them,
+       because in this bench every accept and drop follows a cycle with
+       ``en_qr`` high (assertion 11) and every swap miss follows a cycle
+       with ``en_solver`` high, so no need modelled here rests on either
+       term. Removing ``samp_valid`` or ``window_busy`` fails assertion 15,
+       which checks the window accesses against ``en_memory`` rather than
+       the gated clock. The real arbiters, ring bridge, register file and
+       BIST controller are not in this bench, and the ring unit test still
+       clocks the register file from its stub enable, so the same checks on
+       the top bench remain open.
+     - glue unit test A, assertions 20 to 24 (hit counts in its log), each
+       seen to fail once with one enable condition removed from a copy of
+       the timing block
    * - C6
      - The broadcast gate passes the first weight word only if
        ``wl_pending`` was high in the cycle before it. That is a property of

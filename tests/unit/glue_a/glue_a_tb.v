@@ -47,8 +47,8 @@ module glue_a_tb;
     integer plant;
 
     // assertions that hold on every cycle count once at the end
-    integer assert_hits [0:19];
-    integer assert_fails [0:19];
+    integer assert_hits [0:24];
+    integer assert_fails [0:24];
 
     task assertion;
         input integer     index;
@@ -80,11 +80,12 @@ module glue_a_tb;
     reg        solve_enable;
     reg        codebook_valid;
 
-    // other sources of the gate enables, toggled at random while noise is on
-    reg        memory_request;
+    // other sources of the gate enables, from the port and ring models
+    // below, which start new accesses only while noise is on
+    wire       memory_request;
     reg        bist_start;
-    reg        bus_req;
-    reg        bus_busy;
+    wire       bus_req;
+    wire       bus_busy;
     reg        noise;
 
     // solver model outputs
@@ -95,6 +96,7 @@ module glue_a_tb;
     reg  [3:0]  model_complete;
     reg         model_busy;
     reg         copy_req;
+    reg         solve_done;
 
     // qr model outputs
     reg  qr_ready_reg;
@@ -299,17 +301,88 @@ module glue_a_tb;
         .window_busy     (window_busy)
     );
 
-    always @(negedge clk) begin
-        if (noise && rst_n) begin
-            memory_request = ($random & 15) == 0;
-            bist_start = ($random & 31) == 0;
-            bus_req = ($random & 31) == 0;
-            bus_busy = ($random & 7) == 0;
+    // codebook and weights ports
+    // Requesters 0 and 1 are the solver and ring sides of the codebook
+    // arbiter, 2 and 3 those of the weights arbiter. A requester holds its
+    // request over a burst, enables the macro only in granted cycles and
+    // drops the request after its last enable.
+    reg  [3:0] macro_request;
+    reg  [3:0] macro_grant;
+    reg  [3:0] macro_fire;
+    reg  [3:0] macro_write;
+    reg  [3:0] macro_capture;
+    wire [3:0] macro_enable;
+    integer    burst_left [0:3];
+    integer    requester;
+
+    assign macro_enable = macro_request & macro_grant & macro_fire;
+    assign memory_request = macro_request != 4'd0 || macro_grant != 4'd0;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            macro_request <= 4'd0;
+            macro_grant <= 4'd0;
+            macro_fire <= 4'd0;
+            macro_write <= 4'd0;
+            macro_capture <= 4'd0;
+            for (requester = 0; requester < 4; requester = requester + 1)
+                burst_left[requester] = 0;
         end else begin
-            memory_request = 1'b0;
-            bist_start = 1'b0;
-            bus_req = 1'b0;
-            bus_busy = 1'b0;
+            macro_grant[0] <= macro_request[0] && !(macro_grant[1] && macro_request[1]);
+            macro_grant[1] <= macro_request[1] && (macro_grant[1] || !macro_request[0]);
+            macro_grant[2] <= macro_request[2] && !(macro_grant[3] && macro_request[3]);
+            macro_grant[3] <= macro_request[3] && (macro_grant[3] || !macro_request[2]);
+            macro_capture <= macro_enable & ~macro_write;
+            macro_fire <= $random;
+            macro_write <= $random;
+            for (requester = 0; requester < 4; requester = requester + 1) begin
+                if (macro_enable[requester])
+                    burst_left[requester] = burst_left[requester] - 1;
+                if (macro_request[requester]) begin
+                    if (burst_left[requester] == 0)
+                        macro_request[requester] <= 1'b0;
+                end else if (noise && ($random & 127) == 0) begin
+                    macro_request[requester] <= 1'b1;
+                    burst_left[requester] = 1 + {$random} % 8;
+                end
+            end
+        end
+    end
+
+    // ring accesses
+    // The synchronized ring request comes one edge before bus_req, the
+    // register file acknowledges after 1 to 12 cycles, and the bridge stays
+    // busy until the ring side drops its request. A command write with the
+    // BIST bit gives bist_start one edge after bus_req unless a run is on.
+    integer ring_step;
+    integer access_length;
+    integer release_length;
+    reg     bist_command;
+    wire    ring_access;
+
+    assign bus_busy = ring_step >= 0;
+    assign bus_req = ring_step == 1;
+    assign ring_access = ring_step >= 1 && ring_step <= access_length + 1;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ring_step <= -1;
+            bist_start <= 1'b0;
+            access_length = 1;
+            release_length = 2;
+            bist_command = 1'b0;
+        end else begin
+            bist_start <= bus_req && bist_command && !bist_busy;
+            if (ring_step >= 0 && ring_step < access_length + release_length + 1)
+                ring_step <= ring_step + 1;
+            else if (ring_step >= 0)
+                ring_step <= -1;
+            else if (noise && ($random & 63) == 0) begin
+                ring_step <= 0;
+                access_length = 1 + {$random} % 12;
+                release_length = 2 + {$random} % 5;
+                bist_command = ($random & 3) == 0;
+            end
         end
     end
 
@@ -326,6 +399,32 @@ module glue_a_tb;
     clock_gate u_gate_solver (.clk(clk), .en(en_solver), .test_en(1'b0), .gclk(gclk_solver));
     clock_gate u_gate_broadcast (.clk(clk), .en(en_broadcast), .test_en(1'b0), .gclk(gclk_broadcast));
     clock_gate u_gate_memory (.clk(clk), .en(en_memory), .test_en(1'b0), .gclk(gclk_memory));
+
+    wire gclk_bist;
+    wire gclk_registers;
+
+    clock_gate u_gate_bist (.clk(clk), .en(en_bist), .test_en(1'b0), .gclk(gclk_bist));
+    clock_gate u_gate_registers (.clk(clk), .en(en_registers), .test_en(1'b0), .gclk(gclk_registers));
+
+    // last edge of each gated clock, by the cycle that it starts
+    integer memory_edge;
+    integer bist_edge;
+    integer register_edge;
+
+    initial begin
+        memory_edge = -1;
+        bist_edge = -1;
+        register_edge = -1;
+    end
+
+    always @(posedge gclk_memory)
+        memory_edge = now_cycle(0);
+
+    always @(posedge gclk_bist)
+        bist_edge = now_cycle(0);
+
+    always @(posedge gclk_registers)
+        register_edge = now_cycle(0);
 
     wire gclk_out;
 
@@ -579,6 +678,7 @@ module glue_a_tb;
     reg model_computing;
     reg model_start;
     reg model_ready;
+    reg model_finish;
 
     always @(posedge gclk_solver or negedge rst_n) begin
         if (!rst_n) begin
@@ -589,13 +689,17 @@ module glue_a_tb;
             model_complete <= 4'd0;
             model_busy <= 1'b0;
             copy_req <= 1'b0;
+            solve_done <= 1'b0;
             model_held = 1'b0;
             model_emitting = 1'b0;
             model_computing = 1'b0;
             model_ready = 1'b0;
+            model_finish = 1'b0;
         end else begin
             wl_valid <= 4'd0;
             copy_req <= 1'b0;
+            solve_done <= model_finish && !solver_abort;
+            model_finish = 1'b0;
             model_start = 1'b0;
             if (solver_abort) begin
                 model_aborts = model_aborts + 1;
@@ -650,6 +754,7 @@ module glue_a_tb;
                     model_word = model_word + 1;
                     if (model_word == 36) begin
                         model_emitting = 1'b0;
+                        model_finish = 1'b1;
                         if (model_held) begin
                             model_held = 1'b0;
                             model_start = 1'b1;
@@ -765,6 +870,15 @@ module glue_a_tb;
     reg     gate_reset_last = 1'b1;
     reg     previous_window_read = 1'b0;
 
+    // edges that the consumers need in the previous cycle
+    reg     port_need = 1'b0;
+    reg     collar_need = 1'b0;
+    reg     controller_need = 1'b0;
+    reg     counter_need = 1'b0;
+    reg     access_need = 1'b0;
+    reg     last_bist_start = 1'b0;
+    reg     last_bist_busy = 1'b0;
+
     always @(negedge clk) begin
         #1;
         k = $time / 10;
@@ -855,6 +969,27 @@ module glue_a_tb;
         if (win_en || previous_window_read || u_snapshot.beat_taken || u_snapshot.seq_busy && u_snapshot.seq_step[2:1] == 2'b01)
             assertion(15, en_memory, "memory gate closed with a window access or a vector write");
         previous_window_read = win_en && !win_we;
+
+        // consumer edges on the memory, bist and register file clocks
+        // Each need is taken from the consumer's own timing and checked
+        // against the gated clock at the edge that ends its cycle.
+        if (port_need)
+            assertion(20, memory_edge == k, "memory gate closed at a codebook or weights access or capture");
+        if (collar_need)
+            assertion(21, memory_edge == k, "memory gate closed as the collars take or use the BIST select");
+        if (controller_need)
+            assertion(22, bist_edge == k, "bist gate closed at a start pulse or in a run");
+        if (counter_need)
+            assertion(23, register_edge == k, "register file gate closed at a counter event");
+        if (access_need)
+            assertion(24, register_edge == k, "register file gate closed in a ring access");
+        port_need = rst_n && (macro_enable != 4'd0 || macro_capture != 4'd0);
+        collar_need = rst_n && (last_bist_start || bist_busy && last_bist_busy);
+        controller_need = rst_n && (bist_start || last_bist_start || last_bist_busy);
+        counter_need = rst_n && (accept || drop || swap_miss || qr_clamp || solve_done);
+        access_need = rst_n && ring_access;
+        last_bist_start = bist_start;
+        last_bist_busy = bist_busy;
 
         // array gate and handshake
         if (snap_valid)
@@ -1250,7 +1385,7 @@ module glue_a_tb;
             plant = 0;
         passed = 0;
         failed = 0;
-        for (n = 0; n < 20; n = n + 1) begin
+        for (n = 0; n < 25; n = n + 1) begin
             assert_hits[n] = 0;
             assert_fails[n] = 0;
         end
@@ -1701,6 +1836,10 @@ module glue_a_tb;
         solve_enable = 1'b0;
         symbol(2'd3, 10);
         solve_enable = 1'b1;
+
+        // The clamp is raised two cycles after the last beat, so that only
+        // the array gate's enable covers its count in the register file.
+        idle(2);
         clamp_request = 1'b1;
         idle(6);
         check(rebuild_pending, "clamp requests a rebuild");
@@ -1890,7 +2029,8 @@ module glue_a_tb;
         check(accepts + drops == ref_offers, "offers add up at the end");
         check(replays == replays_expected, "replay count");
 
-        for (n = 0; n < 20; n = n + 1) begin
+        for (n = 0; n < 25; n = n + 1) begin
+            $display("assertion %0d, %0d hits, %0d failed", n, assert_hits[n], assert_fails[n]);
             if (assert_fails[n] > 0 || assert_hits[n] == 0) begin
                 failed = failed + 1;
                 if (assert_hits[n] == 0)
