@@ -522,6 +522,15 @@ proc route_eco::run {} {
     variable dry
     set block [ord::get_db_block]
 
+    # The flow's detailed-route stage sets no dont-use list, and in run O
+    # the setup repair put in two probe cells (probec_p_8, whose supply
+    # pins are on met5 only), which broke the grid check of the final
+    # report.
+    if {![info exists ::env(DONT_USE_CELLS)]} {
+        error "route_eco: DONT_USE_CELLS is not set"
+    }
+    set_dont_use $::env(DONT_USE_CELLS)
+
     extract before
     report "before the round"
     say "non-default rules taken off [clear_rules $block] nets"
