@@ -158,3 +158,13 @@ hold at the fast corner. The record of each run is beside this table.
      - 0 (router), deck clean, LVS clean; 148 antenna nets
      - 1,031,210 um2 of cells, 186.76 mW
      - ``combiner_route.rst``
+   * - top route with the ECO stage, run O
+     - combiner
+     - GDS, ``signoff --only timing,antenna,ir`` (not signed: two probe cells break the grid)
+     - -1.076
+     - -2.39
+     - +0.046
+     - 0
+     - 0 (router, both ECO passes); 5 antenna nets
+     - run N's global route; ECO stage of commit 3ce0559
+     - ``combiner_route.rst``

@@ -505,3 +505,140 @@ The detours class has now had three well-founded attempts. Setup, slew,
 capacitance, antennas and both clock rows stay in ``signoff/pending`` with
 run N's figures. The next step is placement that leaves tracks in the
 spine above ``u_beam3``.
+
+Run O: the ECO stage in the detailed router's session
+-----------------------------------------------------
+
+Run O is run N's global route routed again in detail (the same router
+result: 89,933 violations after the first pass, as in run N), followed by
+the ECO stage, now run from the detailed-route hook
+(``flow/combiner/route_eco.tcl`` from ``post_detail_route.tcl``).
+
+Why the stage moved into the router's session. The fifth trial loaded run
+N's routed database in a new session. Its router read the wires back so
+that they no longer matched what it had written: after the first pass the
+layout held 1.19 million um of met1 and 2.74 million um of met2, against
+2.07 and 2.06 million um in run N's routed database, and 1,277,181
+violations (658,832 met2 shorts). In the session that routed them, the
+router keeps its own routes, and a second ``detailed_route`` routes only
+the nets whose wires were removed.
+
+What the stage does, from a trial on run N's database that stops before
+each detailed route (``route_eco_run.tcl`` with ``ROUTE_ECO_DRY=1``):
+
+* Extraction with the kit's via resistance per cut read -1.147 ns, 647
+  slew pins and 6 capacitance pins at ss, the figures of run N's sign-off.
+* ``repair_antennas`` on the routed wires, with a 20% margin and every
+  placed cell held, found 237 nets and put 560 diodes on them.
+* The output clock gate's last delay buffer (``delaybuf_4_clk``, 0.37 ns at
+  ss on a long wire to the gate) was removed, to bring the 129 beam output
+  registers nearer the port registers' mean.
+* 26 clock nets whose register clock pins saw over 0.20 ns of slew at ss
+  (in run N's sign-off parasitics every pin over 150 ps at tt was over
+  0.234 ns at ss) got a copy of their driver beside the sinks that lie
+  beyond their widest gap.
+* The first pass routes these changes and extracts again, so that the
+  second pass repairs the data paths against the clock as routed. On the
+  old wires the repair reached +0.099 ns setup and +0.053 ns hold with no
+  capacitance miss, but 543 slew pins remained: ``repair_design`` judges
+  the long nets on their detoured wires and buffers them along the pins'
+  spanning tree, where they are short, so it makes no change on most.
+* Global routing's incremental mode does not route those nets again when
+  one of their pins is reconnected (65 slew nets, 248,662 um of guides
+  before and after), so the detours stay as they are.
+
+Run O's stage ran as the trial predicted up to routing, then:
+
+* First pass (the diodes and the clock changes, 299 nets): the router went
+  from 17,233 violations to none in about 30 minutes. Extracted again, the
+  top read -1.117 ns setup and -0.064 ns hold (35 endpoints, from the moved
+  clock arrivals), 651 slew pins and 4 capacitance pins at ss.
+* Second pass: ``repair_design`` resized 34 cells and put in 4 buffers,
+  ``repair_timing`` resized 46 cells and cloned one for setup, and put in 90
+  hold buffers. On the first pass's wires this read +0.102 ns setup,
+  +0.050 ns hold, no capacitance miss and 541 slew pins. The router took
+  the 332 changed nets from 6,201 violations to none in about 28 minutes.
+* After the second pass 25 nets broke the antenna rule (148 in run N). One
+  more round put 125 diodes on them and routed their 40 nets again.
+* The stage took 89 minutes; the whole detailed-route stage 4 hours 1
+  minute on 12 threads. 5 nets still break the antenna rule (run N: 148),
+  two on met5 where a partition input is reached from the top layer.
+
+The flow's final report then stopped with PSM-0069 (VDD not connected):
+the setup repair had resized two buffers (``place17831`` and
+``place22656``) to ``probec_p_8``, whose supply pins lie on met5 alone. The
+detailed-route stage of the flow sets no dont-use list, and the stage did
+not set the platform's. Commit 7e64bd2 sets it before any repair. Run O was
+finished with the report's grid analysis left out, so that its timing could
+be read, and it is not a build to sign off.
+
+``signoff run signoff/combiner.toml --only timing,antenna,ir`` on run O
+(so no sign-off, and no row of ``runs/signoff.csv``) gave::
+
+   OPEN   antenna      5 nets break an antenna rule: _009213_ on met3 at _064346_/D (ratio 814.77, at most 400.00), ...
+   ERROR  ir           VDD is not in one piece; VSS is not in one piece
+   FAIL   electrical   slew at ss: 583 pins over, worst ANTENNA_6642/DIODE 3.421 ns; nothing fails under the capacitance row
+   OPEN   slack        setup/func/ss_100C_1v60: -1.0763 ns, u_qr.rotation[1].u_cell.issue_slot[0] to b_0[7]; 4 of 37022 endpoints miss, by 2.387 ns in all
+   OPEN   clocks       port_skew at ss 1.0805 ns, u_reg_file.staging[6][17] at 7.129 against a mean of 6.049, 12 of 235 over; clock slew at tt 190.34 ps on 51 of 14030 pins
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run N (sign-off)
+     - run O (``--only``)
+   * - setup at ss (ns), endpoints, TNS (ns)
+     - -1.147, 50, -28.4
+     - -1.076, 4, -2.39
+   * - hold at ff (ns)
+     - +0.022
+     - +0.046
+   * - slew misses at ss, tt, ff
+     - 647, 273, 146
+     - 583, 183, 114
+   * - capacitance misses at ss
+     - 6
+     - 0
+   * - antenna nets
+     - 148
+     - 5
+   * - port-register skew at ss (ns)
+     - 0.550
+     - 1.081
+   * - clock-pin slew at tt (ps), pins
+     - 221, 235
+     - 190, 51
+   * - grid in one piece
+     - yes
+     - no (two probe cells)
+
+What the figures say:
+
+* Antennas: the diodes on the routed wires, with every cell held, and one
+  more round after the repair took the class from 148 nets to 5, in two
+  routing passes that converged.
+* Capacitance: all six misses were mended.
+* Setup: the repair on the first pass's wires read +0.102 ns, but the
+  nets of the resized cells on the worst path were routed again, and the
+  worst endpoint came back at -1.076 ns (4 endpoints). A resized cell's
+  nets go back to the global router, which takes them round the same full
+  spine. Slew stays open for the same cause.
+* Clock slew fell from 235 pins to 51 (worst 190 ps at
+  ``u_capture.t3_wload_data1[7]``). The copies of the ``clk_regs`` leaf
+  drivers hang their input wires on the level above (``clkbuf_2_2_0_clk_regs``
+  then drove 338 fF with 0.52 ns of slew at ss), which made that subtree
+  later: the register file's staging registers, which end scan chains and
+  so sit on port paths, came 1.08 ns after the port registers' mean, where
+  the beam output registers had been 0.55 ns late in run N. The output
+  gate's bypass took the beam output registers off the top of the list.
+
+Flat timing on run O (``make flat-timing``) gives the same setup miss
+(-1.076 ns at ss in func and bist) and fails. Scan shift, the SRAM read
+check and idle power were not run on run O, and neither were LVS, DRC and
+the gate-level runs.
+
+Run O is the third attempt at the clock-tree class (after runs M and N)
+and the fourth at the detours. Both stay in ``signoff/pending`` with their
+best figures: port skew 0.550 ns (run N), clock slew 190 ps on 51 pins
+(run O). The next build runs the committed flow, with the dont-use list set
+in the stage, from an empty build folder.

@@ -23,6 +23,13 @@ skew (0.550 ns) and clock slew (221 ps at tt). Each is listed in
 `signoff/pending` (see Status). The idle-power ratio passes (2.46%). The
 partition outline is 500 x 617.44 um, the die 3,500 x 1,750 um.
 
+Run O added an ECO stage after detailed routing, in the router's own
+session (commit 3ce0559). On run O it left 5 antenna nets and no
+capacitance miss, and setup at -1.076 ns on 4 endpoints, but its repair put
+in two probe cells, which break the grid, so run O is not a build to sign
+off; commit 7e64bd2 mends the stage. Its figures come from `signoff run
+--only timing,antenna,ir` (see Status).
+
 ## Targets and results
 
 | target | limit | measured | run |
@@ -36,7 +43,7 @@ partition outline is 500 x 617.44 um, the die 3,500 x 1,750 um.
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS (setup +0.948 ns, hold +0.083 ns on run N's rebuild) | `signoff run signoff/beam.toml --record`, commit 1ba690e (bench with the corrected SRAM models), and again on run N's rebuild of the partition, whose flow and RTL are those of commit ca7ef89 |
 | top setup and hold, every mode, ss and ff, extracted | no negative slack | -1.147 ns setup (50 endpoints, func and bist, ss), hold +0.022 ns (run M: -2.26 ns, 94 endpoints) | `signoff run signoff/combiner.toml --record` on run N, flow of commit 18310cd (`runs/combiner_route.rst`) |
 | top static IR drop | 2% | passes | same run |
-| flat timing across both levels | no negative slack | -1.139 ns setup at ss (func, bist), hold +0.023 ns at ff; partition boundary setup +0.961 ns, hold +0.384 ns; shift passes | `make flat-timing`, routed databases of run N |
+| flat timing across both levels | no negative slack | -1.139 ns setup at ss (func, bist), hold +0.023 ns at ff; partition boundary setup +0.961 ns, hold +0.384 ns; shift passes (run O: -1.076 ns setup, hold +0.046 ns) | `make flat-timing`, routed databases of run N and of run O |
 | scan shift through every chain | every chain | 56 chains pass (6 in the partition, 50 at the top, 138 to 556 flops) | `make scan-shift`, routed netlists of run N |
 | no control output unknown after reset | none | 0 of 52 bits | `make four-state`, commit c1bfba5 |
 | idle power in a downlink slot | 15% of full load | 2.46% (3.284 mW against 133.388 mW, typical corner) on the routed netlists with parasitics; run L, before the new gates, 15.27% | `make idle-power IDLE_POWER_STAGE=final`, run N |
@@ -90,8 +97,9 @@ check. It ends with a line `N passed, M failed`.
 
 Figures come from the runs and commits that the table names. Run N was
 built by the flow of commit 18310cd on the RTL of commit 9207d7f, from an
-empty build folder; the documents and scripts of later commits did not
-change its inputs.
+empty build folder. Run O routed run N's global route again with the ECO
+stage of commit 3ce0559; commit 7e64bd2 changed that stage after run O,
+and no build of it has run yet.
 
 Closed:
 
@@ -116,16 +124,16 @@ Closed:
   top's sign-off configuration and was seen failing with it on run L's
   build.
 
-Open. Each row of `signoff/pending`, with its figure and cause (run N):
+Open. Each row of `signoff/pending`, with its figure and cause (run N's
+sign-off, and run O's `--only` reading):
 
 | row | figure | cause |
 |---|---|---|
-| `combiner:slack:setup/*` | -1.147 ns at ss in func and bist, 50 endpoints, TNS -28.4 ns (run M: -2.26 ns, 94, -42.6) | the flow's incremental global routes after its repair take nets round the full spine (220 nets over 500 um and 1.5 times their pins' spanning tree); detailed routing follows the guides. The worst path is in the rotation cell's operand select (`u_qr.rotation[1].u_cell.issue_slot[0]` to `b_0[7]`). |
-| `combiner:electrical:slew/*` | 647 pins over 1 ns at ss (273 at tt, 146 at ff), worst 3.48 ns | the same detoured nets (net16191: 373 um of guides before the last diode round, 2,836 um after) |
-| `combiner:electrical:capacitance/*` | 6 drivers over their limit at ss, worst 597.6 fF | the same detoured nets |
-| `combiner:antenna` | 148 nets (run M 170) | diodes before the flow's global route and one round after its repair left 48 nets; detailed routing lengthened the rest, and no repair round after routing converges yet |
-| `combiner:clocks:port_skew/*` | 0.550 ns about the mean arrival at ss (limit 0.5; run M 0.684) | the beam output registers sit behind the `out_clk` gate, whose tree adds its delay; the tree is not balanced for port registers |
-| `combiner:clocks:slew/*` | 221 ps at tt on 235 pins (limit 150; run M 748 ps on 187) | the small trees' registers now sit on their nearest taps, but a tap can take 1.5 times its tree's mean load, and the gated trees' leaves are not repaired |
+| `combiner:slack:setup/*` | -1.147 ns at ss in func and bist, 50 endpoints, TNS -28.4 ns (run M: -2.26 ns, 94, -42.6; run O: -1.076 ns, 4, -2.39) | the flow's incremental global routes after its repair take nets round the full spine (220 nets over 500 um and 1.5 times their pins' spanning tree); detailed routing follows the guides. The worst path is in the rotation cell's operand select (`u_qr.rotation[1].u_cell.issue_slot[0]` to `b_0[7]`). |
+| `combiner:electrical:slew/*` | 647 pins over 1 ns at ss (273 at tt, 146 at ff), worst 3.48 ns (run O: 583, 183, 114) | the same detoured nets (net16191: 373 um of guides before the last diode round, 2,836 um after) |
+| `combiner:antenna` | 148 nets (run M 170; run O 5) | diodes before the flow's global route and one round after its repair left 48 nets, and detailed routing lengthened the rest; run O's ECO stage puts diodes on the routed wires with every cell held and converged in two passes, leaving 5 |
+| `combiner:clocks:port_skew/*` | 0.550 ns about the mean arrival at ss (limit 0.5; run M 0.684; run O 1.081) | the beam output registers sit behind the `out_clk` gate, whose tree adds its delay (run N); in run O the gate's last delay buffer is out, but the copies of the `clk_regs` leaf drivers load the level above and put the register file's staging registers, which end scan chains, 1.08 ns late. Three attempts (M, N, O) |
+| `combiner:clocks:slew/*` | 221 ps at tt on 235 pins (limit 150; run M 748 ps on 187; run O 190 ps on 51) | taps take up to 1.5 times their tree's mean load and gated leaves were not repaired (run N); run O's ECO stage copies the drivers of 26 slow leaves beside their far sinks, and 51 pins remain. Three attempts (M, N, O) |
 
 Run N (`runs/combiner_route.rst`) found where the detours come from. Each
 round of antenna diodes after the flow's repair moves cells and routes
@@ -141,15 +149,24 @@ the registers of the small clock trees (`clk`'s 193 free registers,
 skew from 0.684 to 0.550 ns and the clock slew from 748 to 221 ps.
 
 Flat timing across both levels gives the same setup miss (-1.139 ns at ss
-in func and bist) and fails; hold and shift pass. The ECO round after
-routing (`flow/combiner/route_eco.tcl`) repaired run N's extracted wires
-to 0.00 ns with 4 buffers and 39 resized cells, but its incremental
-detailed route did not converge (1.27 million violations after two passes,
-against 89,933 for a route from nothing), so it is not in the flow. The
-detours have had three well-founded attempts (runs L, M and N); the next
-step is placement that leaves tracks in the spine above `u_beam3`, where
-the rotation cells' operand select and the factor copy sit, and an
-incremental route that keeps the untouched wires.
+in func and bist on run N, -1.076 ns on run O) and fails; hold and shift
+pass.
+
+Run O (`runs/combiner_route.rst`) moved the ECO round into the detailed
+router's session (`flow/combiner/route_eco.tcl` from the detailed-route
+hook), since a new session's router misreads the routed wires (1.19 of
+2.07 million um of met1 read back). The stage extracts with via
+resistance, puts diodes on the routed wires with every cell held, removes
+the output gate's last delay buffer, copies the drivers of slow clock
+leaves, routes and extracts those changes, then repairs slew, capacitance,
+setup and hold and routes again, with one more antenna round. Both routing
+passes converged to no violation. The detours have now had four attempts
+(runs L to O): a resized cell's nets go back to the global router, which
+takes them round the same full spine, so setup and slew stay open. The
+next step is placement that leaves tracks in the spine above `u_beam3`,
+where the rotation cells' operand select and the factor copy sit. The
+copies of the `clk_regs` leaf drivers made the port-register skew worse,
+and the stage should keep them off that tree.
 
 Other open items:
 
@@ -162,8 +179,11 @@ Other open items:
   `qr_busy` stuck-at-1 mutant and three enable mutants, but it fails
   sign-off's design check. The enable equations are checked in the unit
   test of the timing block, which restates them.
-- Review findings C2, C4, C5 and C6 on the new gates are open
-  (`doc/design_review.rst`).
+- Review finding C2 on the new gates is open, and C5 is partly resolved:
+  glue test A checks that every consumer of the memory, BIST and register
+  file clocks gets its edge, but no modelled need rests on `t1_valid` or
+  `t1_strobe` in the register file's enable (`doc/design_review.rst`). C4
+  and C6 are resolved.
 - The release faults of flat timing and the floorplan check cannot be
   accepted while both checks fail on a clean copy (the setup miss; the
   top's `clk` chains of 555 or 556 flops, over the planning limit of 550).
