@@ -14,9 +14,9 @@ Layout figures come from run L, the routed top built by the flow of commit
 GDS with DRC and LVS clean, but its sign-off gives SIGNOFF OPEN, and the misses
 that matter to integration are listed at the end of this document. The RTL
 has changed since run L: commit 9207d7f adds five clock gates at the top
-(section Clocks). Run M is the routed build of that RTL; the layout figures
-below have not been taken again from it, so the gate positions, scan chains
-and boundary slacks are those of run L.
+(section Clocks). Runs M and N are routed builds of that RTL. The clock
+gate and root tables and the SRAM read-data table below are taken from run
+N; the pins, macros, scan chains and boundary slacks are those of run L.
 
 Ports, ring protocol and registers are specified in the interface document.
 
@@ -712,32 +712,32 @@ separate session on the same netlists, parasitics and constraints.
 
 Standard cells slow down about 2.1 times from typical to ss at 1.60 V and
 100 C, and the macro's view has no such corner. ``make sram-capture`` therefore
-times the read data of every macro into its capture registers on run L at ss
+times the read data of every macro into its capture registers on run N at ss
 with the macros' clock-to-output scaled by 2.1 in place of the derate. The
 typical clock-to-output on the falling edge is 0.383 to 0.529 ns for the
 512-word macro and 0.339 to 0.484 ns for the 256-word one.
 
-.. list-table:: Read data at ss with clock-to-output x2.1, run L (ns)
+.. list-table:: Read data at ss with clock-to-output x2.1, run N (ns)
    :header-rows: 1
 
    * - macro
      - worst slack
      - path
    * - ``u_window0``
-     - +3.199
+     - +3.723
      - ``dout1[4]`` to ``capture1[4]``
    * - ``u_window1``
-     - +3.320
-     - ``dout0[31]`` to ``capture0[31]``
+     - +3.950
+     - ``dout0[30]`` to ``capture0[30]``
    * - ``u_window2``
-     - +2.253
-     - ``dout0[20]`` to ``capture0[20]``
+     - +2.732
+     - ``dout0[28]`` to ``capture0[28]``
    * - ``u_codebook``
-     - +3.024
-     - ``dout0[23]`` to ``capture0[23]``
-   * - ``u_weights``
-     - +2.877
+     - +4.203
      - ``dout0[22]`` to ``capture0[22]``
+   * - ``u_weights``
+     - +3.016
+     - ``dout0[30]`` to ``capture0[30]``
 
 All 320 read paths pass. The macros' input setup and hold times are typical
 values with the 10% derate, and no scaled check covers them.
