@@ -28,7 +28,7 @@
 #  3. mends the clock tree: the delay buffer that feeds the output clock
 #     gate alone goes (the reason is in bypass_gate_delay), and each leaf
 #     net whose sinks see more slew than clock_slew at the slow corner gets
-#     a copy of its driver beside its far group of sinks;
+#     a copy of its driver, which takes its far group of sinks;
 #  4. repairs slew and capacitance, then setup and hold, on the extracted
 #     wires;
 #  5. places the new and changed cells with every other cell held, removes
@@ -51,6 +51,12 @@ namespace eval route_eco {
     # parasitics every clock pin over 150 ps at tt was over 0.234 ns at ss;
     # 0.20 ns leaves about 15% in hand
     variable clock_slew 0.20
+    # how far (um) a leaf driver's copy may stand from the driver: its input
+    # hangs on the level above, and in run O copies up to 990 um away
+    # doubled those nets' load (clkbuf_2_2_0_clk_regs from 0.138 to 0.332
+    # pF, 0.24 to 0.52 ns of slew at ss) and put the register file's
+    # staging registers 1.08 ns late; 100 um adds about 20 fF a copy
+    variable copy_reach 100
     variable antenna_margin 20
     variable antenna_rounds 1
     variable route_retries 3
@@ -281,10 +287,14 @@ proc route_eco::bypass_gate_delay {block gate_name} {
 # worst sink slew at the slow corner is over clock_slew. The sinks are split
 # where they lie furthest apart along the longer side of their box, and a
 # copy of the driver, fed from the driver's own input, takes the group
-# further from the driver, beside that group's centre. Both keep the
-# driver's stage count, so the arrival moves little.
+# further from the driver. The copy stands on the way from the driver to
+# that group's centre, at most copy_reach from the driver, so that the
+# level above gains little load. Both keep the driver's stage count, so
+# the arrival moves little.
 proc route_eco::split_slow_leaves {block} {
     variable clock_slew
+    variable copy_reach
+    set reach [expr {$copy_reach * [$block getDbUnitsPerMicron]}]
     set leaves [dict create]
     foreach net [$block getNets] {
         if {[$net getSigType] ne "CLOCK"} {
@@ -404,10 +414,16 @@ proc route_eco::split_slow_leaves {block} {
             $iterm disconnect
             $iterm connect $copy_net
         }
+        set distance [expr {abs($cx - $bx) + abs($cy - $by)}]
+        if {$distance > $reach} {
+            set cx [expr {$bx + ($cx - $bx) * $reach / $distance}]
+            set cy [expr {$by + ($cy - $by) * $reach / $distance}]
+        }
         $copy setLocation [expr {int($cx)}] [expr {int($cy)}]
         $copy setPlacementStatus PLACED
-        say [format "clock leaf %s: worst sink slew %.3f ns at ss, %d of %d sinks to %s" \
-            $name $worst [llength $group] [llength $sinks] $copy_name]
+        say [format "clock leaf %s: worst sink slew %.3f ns at ss, %d of %d sinks to %s, %.0f um from the driver, group centre %.0f um" \
+            $name $worst [llength $group] [llength $sinks] $copy_name \
+            [expr {min($distance, $reach) / [$block getDbUnitsPerMicron]}] [expr {$distance / [$block getDbUnitsPerMicron]}]]
     }
     return $count
 }
