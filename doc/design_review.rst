@@ -271,19 +271,42 @@ requirements from the change alone. The status of each finding is given in its f
        ``bus_req``, ``bist_start`` or ``bist_busy`` from the BIST enable
        fails 22, ``en_qr`` or ``en_solver`` from the register file enable
        fails 23, and ``bus_busy`` fails 24. Removing ``t1_valid`` or
-       ``t1_strobe`` from the register file enable fails none of them,
-       because in this bench every accept and drop follows a cycle with
-       ``en_qr`` high (assertion 11) and every swap miss follows a cycle
-       with ``en_solver`` high, so no need modelled here rests on either
-       term. Removing ``samp_valid`` or ``window_busy`` fails assertion 15,
-       which checks the window accesses against ``en_memory`` rather than
-       the gated clock. The real arbiters, ring bridge, register file and
-       BIST controller are not in this bench, and the ring unit test still
-       clocks the register file from its stub enable, so the same checks on
-       the top bench remain open.
+       ``t1_strobe`` from the register file enable fails only assertion 18.
+       Assertion 23 already requires the register file edge after every
+       accept, drop and swap miss, but by reading the specification no
+       sequence within it leaves that edge to either term. The QR gate is
+       open while an offered vector arrives (Clock gating), so every accept
+       and drop follows a cycle with ``en_qr`` high. A swap is due only from
+       a solve request until its marker (Solver and weight load). Up to the
+       last weight word the solver is busy or loading weights, and the
+       marker decision sees the flags one cycle late, so every swap miss
+       follows a cycle with ``en_solver`` high. Neither term is therefore
+       checked by a need in this bench. Two probes outside the
+       specification were run on copies of the testbench and not kept.
+       Raising ``snap_en`` in the T1 cycle of beat 3 with no ring access
+       fails assertion 23 on the copy without ``t1_valid``, and it fails
+       assertion 11 on the unmodified timing block as well. A solver model
+       that loses a request, so that a swap stays due with the solver idle,
+       fails assertion 23 on the copy without ``t1_strobe`` at the strobes
+       that follow. The first probe also shows a gap in the QR gate. A
+       ``CONTROL`` write that sets ``SNAP_EN`` in that cycle is within the
+       interface, and with the array idle its offer is decided with the QR
+       gate closed, against the rule in Clock gating. In the top the write
+       keeps the register file gate open through ``bus_busy``, and the
+       effect on ``snap_ready`` has not been simulated with the real array.
+       The specification did not say that a BIST run cancels a due swap, as
+       the timing block does, and read literally the strobes after a run
+       would then count misses with the solver idle, clocked only by
+       ``t1_strobe``. Solver and weight load now states the cancel.
+       Removing ``samp_valid`` or ``window_busy`` fails
+       assertion 15, which checks the window accesses against
+       ``en_memory`` rather than the gated clock. The real arbiters, ring
+       bridge, register file and BIST controller are not in this bench, and
+       the ring unit test still clocks the register file from its stub
+       enable, so the same checks on the top bench remain open.
      - glue unit test A, assertions 20 to 24 (hit counts in its log), each
        seen to fail once with one enable condition removed from a copy of
-       the timing block
+       the timing block, and the two probes above on copies of its testbench
    * - C6
      - The broadcast gate passes the first weight word only if
        ``wl_pending`` was high in the cycle before it. That is a property of
@@ -297,3 +320,17 @@ requirements from the change alone. The status of each finding is given in its f
        its first word. The top bench has no such assertion yet.
      - solver unit test (weight word after a cycle without ``wl_pending``),
        under Icarus and Verilator
+   * - C7
+     - Found by the first probe of C5, not by reading the change. A
+       ``CONTROL`` write that sets ``SNAP_EN`` in the T1 cycle of beat 3,
+       with the array idle, makes the snapshot decide an offer while the QR
+       gate is closed, because the gate opened only for offers raised from
+       beat 1. The probe's copy of glue test A fails assertion 11 (accept or
+       drop decided with the array clock stopped) and its offer counts on
+       the unmodified timing block.
+     - medium
+     - Open. The snapshot's use of ``SNAP_EN`` or the QR gate's conditions
+       must change (an RTL change with its own review), or the interface
+       must say when a ``SNAP_EN`` change takes effect. What the real array
+       does with such an offer has not been simulated.
+     - none yet (the probe was not kept in the test)

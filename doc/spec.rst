@@ -379,7 +379,8 @@ so that they fit Q1.15, and the partition's output shift becomes
 the weight-load bus into each partition's shadow bank, the shift last. A beam
 is complete when its nine words are written.
 
-A swap is due from a solve request until its marker is sent. At the next
+A swap is due from a solve request until its marker is sent or a BIST run
+starts, which cancels it. At the next
 strobe, if all four shadow banks are complete, the swap marker is sent on the
 idle cycle of that strobe and the complete flags clear. If a swap is due and a
 bank is incomplete, the active banks stay and ``SWAP_MISS_COUNT`` increments.
