@@ -784,7 +784,8 @@ uplink slot's standard-cell power, against the limit of 15%. Of the top's
 20.66 mW in the downlink slot, 7.68 mW were the internal power of registers
 clocked without work and 11.61 mW the clock tree, while the gated partitions
 drew 0.16 mW. With the new gates the routed netlists of run M give 2.74% (3.646 mW
-against 133.01 mW), and those of run N 2.46% (3.284 mW against 133.388 mW).
+against 133.01 mW), those of run N 2.46% (3.284 mW against 133.388 mW), and those of run P
+2.76% (3.692 mW against 133.818 mW).
 
 Test
 ----

@@ -168,3 +168,13 @@ hold at the fast corner. The record of each run is beside this table.
      - 0 (router, both ECO passes); 5 antenna nets
      - run N's global route; ECO stage of commit 3ce0559
      - ``combiner_route.rst``
+   * - top route with the ECO stage, run P
+     - combiner
+     - GDS, sign-off (recorded)
+     - -1.039
+     - -2.318
+     - +0.050
+     - 0
+     - 0 (router, both ECO passes), deck clean, LVS clean; 5 antenna nets
+     - run N's global route; ECO stage of commit e3c7532; 1,034,070 um2 of cells, 187.15 mW
+     - ``combiner_route.rst``

@@ -642,3 +642,99 @@ and the fourth at the detours. Both stay in ``signoff/pending`` with their
 best figures: port skew 0.550 ns (run N), clock slew 190 ps on 51 pins
 (run O). The next build runs the committed flow, with the dont-use list set
 in the stage, from an empty build folder.
+
+Run P: the committed flow's ECO stage, signed
+---------------------------------------------
+
+Run P routes run N's global route again in detail with the flow of commit
+e3c7532: the ECO stage with the platform's dont-use list (7e64bd2) and clock
+leaf copies placed at most 100 um from their drivers. In run O the copies
+stood at their far groups, up to 990 um away, and their input wires doubled
+the load of the level above (``clkbuf_2_2_0_clk_regs`` from 0.138 to 0.332 pF
+at sign-off's ss extraction, 0.24 to 0.52 ns of slew). On run N's routed
+database with global-route estimates, copies at 100 um left the ``clk_regs``
+level-2 buffers at 0.26 to 0.29 ns of slew at ss, against 0.33 to 0.42 ns
+with the copies at the far groups.
+
+The detailed router repeated run N's result (89,933 violations after the
+first pass, clean at the end). The stage then ran as in run O: 586 diodes
+and clock changes routed in a first pass, repair to no setup, hold or
+capacitance miss on the extracted wires (541 slew pins left), 78 cells new
+or changed with 169 nets routed again, 21 antenna nets after that pass and
+132 diodes in one more round. The whole detailed-route stage ended at 3 h
+27 min on 12 threads, and finishing took 5 minutes.
+
+``signoff run signoff/combiner.toml --record`` on run P gave SIGNOFF OPEN,
+26 passed, open antenna, slack, clocks and electrical::
+
+   OPEN   antenna      5 nets break an antenna rule: t3_data3[35] on met3 at place23143/A (ratio 640.87, at most 400.00), u_capture.t2_wload_addr[0] on met3 at place23320/A (ratio 1042.39, at most 400.00), ...
+   OPEN   electrical   slew/func/ss_100C_1v60: 563 pins over; worst ANTENNA_6642/DIODE 3.341 ns (at most 1)
+   OPEN   slack        setup/func/ss_100C_1v60: -1.0393 ns, u_qr.rotation[1].u_cell.issue_slot[0] to b_0[7]; 4 of 37022 endpoints miss, by 2.318 ns in all
+   OPEN   clocks       port_skew/func/ss_100C_1v60/clk: 0.7031 ns (at most 0.5), u_reg_file.staging[6][17] at 6.687, mean 5.984; 5 of 235 port registers over
+   OPEN   clocks       slew/func/tt_025C_1v80: 187.62 ps (at most 150), u_capture.t3_wload_data1[7]; 48 of 14030 pins over
+
+LVS, DRC, routing, IR drop, macros, crossings, equivalence, mutants and the
+gate-level runs pass, and no capacitance pin fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run N (sign-off)
+     - run O (``--only``)
+     - run P (sign-off)
+   * - setup at ss (ns), endpoints, TNS (ns)
+     - -1.147, 50, -28.4
+     - -1.076, 4, -2.39
+     - -1.039, 4, -2.318
+   * - hold at ff (ns)
+     - +0.022
+     - +0.046
+     - +0.050
+   * - slew misses at ss, tt, ff
+     - 647, 273, 146
+     - 583, 183, 114
+     - 563, 179, 112
+   * - capacitance misses at ss
+     - 6
+     - 0
+     - 0
+   * - antenna nets
+     - 148
+     - 5
+     - 5
+   * - port-register skew at ss (ns)
+     - 0.550
+     - 1.081
+     - 0.703
+   * - clock-pin slew at tt (ps), pins
+     - 221, 235
+     - 190, 51
+     - 187.6, 48
+
+What the figures say:
+
+* Port skew: the nearer copies took the staging registers from 1.081 to
+  0.703 ns after the mean, still over run N's 0.550 ns. The copies at
+  100 um still add a pin and up to 100 um of wire each to the level above,
+  and four of them hang on ``clkbuf_2_3_0_clk_regs``.
+* Clock slew came out slightly better than run O's (48 pins), so the
+  nearer copies cost nothing there.
+* Setup: the worst path reads the same as in run O. It runs through
+  ``net26363``, driven by ``wire26364``, a buffer that the flow's
+  global-route repair placed at (1,928, 1,246) um, about 550 um north of
+  both its driver (``place16451``, at 1,714, 830) and its loads (near 2,395,
+  700), on 5,037 um of guides. The net carries 0.62 pF at ss and the
+  a221oi at its end takes 2.68 ns. The buffer and the route stand in run
+  N's global-route database alike, so the detour is global routing's, and
+  the ECO stage's repair cannot shorten it without a new route.
+
+Own checks on run P: flat timing -1.039 ns at ss in func and bist (hold
++0.049 ns at ff, shift met, partition boundary setup +0.622 ns and hold
++0.381 ns) and fails; scan shift passes on all 56 chains; the SRAM read
+check gives +2.740 ns over 320 paths; idle power 2.76% (3.692 / 133.818 mW).
+
+Run P is the fifth attempt at the detours and the fourth at the clock tree.
+The next steps are a global route that keeps ``wire26364``'s net and its
+like out of the full spine (the class 1 reading), and clock copies that
+take the load of their level above into account.

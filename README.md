@@ -9,26 +9,21 @@ interference covariance, a triangular solver that turns each beam's steering
 vector into MVDR weights once per symbol, the codebook and weights SRAMs,
 memory BIST, scan and a register ring.
 
-![routed top, run N](runs/combiner_routed.png)
+![routed top, run P](runs/combiner_routed.png)
 
 The design is not signed off. The `beam` partition is routed and gives
 SIGNOFF PASS (commit 1ba690e; again at commit 232b94b on the gated top
 RTL, which its bench includes, and again on run N's rebuild). The top (run
 N: the RTL of commit 9207d7f, which added five clock gates after the freeze
 for the idle-power miss, built by the flow of commit 18310cd from an empty
-build folder) is routed to GDS with DRC and LVS clean. Its sign-off run
-gives SIGNOFF OPEN on setup (-1.147 ns), slew and capacitance on nets that
-global routing takes round the spine, 148 antenna nets, port-register clock
-skew (0.550 ns) and clock slew (221 ps at tt). Each is listed in
-`signoff/pending` (see Status). The idle-power ratio passes (2.46%). The
-partition outline is 500 x 617.44 um, the die 3,500 x 1,750 um.
-
-Run O added an ECO stage after detailed routing, in the router's own
-session (commit 3ce0559). On run O it left 5 antenna nets and no
-capacitance miss, and setup at -1.076 ns on 4 endpoints, but its repair put
-in two probe cells, which break the grid, so run O is not a build to sign
-off; commit 7e64bd2 mends the stage. Its figures come from `signoff run
---only timing,antenna,ir` (see Status).
+build folder) is routed to GDS with DRC and LVS clean. Run P routes run
+N's global route again with the ECO stage after detailed routing of commit
+e3c7532. Its sign-off run gives SIGNOFF OPEN on setup (-1.039 ns, 4
+endpoints) and slew on nets that global routing takes round the spine, 5
+antenna nets, port-register clock skew (0.703 ns) and clock slew (187.6 ps
+at tt on 48 pins). Each is listed in `signoff/pending` (see Status). The
+idle-power ratio passes (2.76%). The partition outline is 500 x 617.44 um,
+the die 3,500 x 1,750 um.
 
 ## Targets and results
 
@@ -41,15 +36,15 @@ off; commit 7e64bd2 mends the stage. Its figures come from `signoff run
 | partition setup and hold, every mode, ss, tt and ff, extracted | no negative slack | +0.95 ns setup, +0.08 ns hold | `signoff run signoff/beam.toml`, commit 5c6d6b9 (`runs/beam_route.rst`) |
 | partition static IR drop | 1% | 0.006% | same run |
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS (setup +0.948 ns, hold +0.083 ns on run N's rebuild) | `signoff run signoff/beam.toml --record`, commit 1ba690e (bench with the corrected SRAM models), and again on run N's rebuild of the partition, whose flow and RTL are those of commit ca7ef89 |
-| top setup and hold, every mode, ss and ff, extracted | no negative slack | -1.147 ns setup (50 endpoints, func and bist, ss), hold +0.022 ns (run M: -2.26 ns, 94 endpoints) | `signoff run signoff/combiner.toml --record` on run N, flow of commit 18310cd (`runs/combiner_route.rst`) |
+| top setup and hold, every mode, ss and ff, extracted | no negative slack | -1.039 ns setup (4 endpoints, func and bist, ss), hold +0.050 ns (run N: -1.147 ns, 50 endpoints) | `signoff run signoff/combiner.toml --record` on run P, flow of commit e3c7532 (`runs/combiner_route.rst`) |
 | top static IR drop | 2% | passes | same run |
-| flat timing across both levels | no negative slack | -1.139 ns setup at ss (func, bist), hold +0.023 ns at ff; partition boundary setup +0.961 ns, hold +0.384 ns; shift passes (run O: -1.076 ns setup, hold +0.046 ns) | `make flat-timing`, routed databases of run N and of run O |
-| scan shift through every chain | every chain | 56 chains pass (6 in the partition, 50 at the top, 138 to 556 flops) | `make scan-shift`, routed netlists of run N |
+| flat timing across both levels | no negative slack | -1.039 ns setup at ss (func, bist), hold +0.049 ns at ff; partition boundary setup +0.622 ns, hold +0.381 ns; shift passes | `make flat-timing`, routed databases of run P |
+| scan shift through every chain | every chain | 56 chains pass (6 in the partition, 50 at the top, 138 to 556 flops) | `make scan-shift`, routed netlists of run P |
 | no control output unknown after reset | none | 0 of 52 bits | `make four-state`, commit c1bfba5 |
-| idle power in a downlink slot | 15% of full load | 2.46% (3.284 mW against 133.388 mW, typical corner) on the routed netlists with parasitics; run L, before the new gates, 15.27% | `make idle-power IDLE_POWER_STAGE=final`, run N |
-| SRAM read data at ss, clock-to-output x2.1 (review R13) | no negative slack | +2.732 ns, 320 paths | `make sram-capture`, run N |
-| coverage, lines and branches | 90% | passes at both levels | `signoff run` of run N at both levels |
-| top's own cells (size check) | 210,000 (1.5 x the locked 140,000) | 76,349 at synthesis | `signoff run signoff/combiner.toml`, run N |
+| idle power in a downlink slot | 15% of full load | 2.76% (3.692 mW against 133.818 mW, typical corner) on the routed netlists with parasitics; run L, before the new gates, 15.27% | `make idle-power IDLE_POWER_STAGE=final`, run P |
+| SRAM read data at ss, clock-to-output x2.1 (review R13) | no negative slack | +2.740 ns, 320 paths | `make sram-capture`, run P |
+| coverage, lines and branches | 90% | passes at both levels | `signoff run` of run N (partition) and run P (top) |
+| top's own cells (size check) | 210,000 (1.5 x the locked 140,000) | 76,349 at synthesis | `signoff run signoff/combiner.toml`, run P |
 
 ## Documents
 
@@ -98,8 +93,9 @@ check. It ends with a line `N passed, M failed`.
 Figures come from the runs and commits that the table names. Run N was
 built by the flow of commit 18310cd on the RTL of commit 9207d7f, from an
 empty build folder. Run O routed run N's global route again with the ECO
-stage of commit 3ce0559; commit 7e64bd2 changed that stage after run O,
-and no build of it has run yet.
+stage of commit 3ce0559, and run P with the stage of commit e3c7532 (the
+dont-use list of 7e64bd2, clock leaf copies at most 100 um from their
+drivers). Run P's top is the one signed, with run N's partition.
 
 Closed:
 
@@ -113,10 +109,12 @@ Closed:
   mutants (top 28 of 30, partition 29 of 30), coverage, equivalence and the
   four-state check pass.
 - The partition from RTL to GDS, with SIGNOFF PASS.
-- The top from RTL to GDS by `make` (run N), with a full sign-off run
-  recorded (SIGNOFF OPEN): LVS, DRC, routing, IR drop, crossings, all 24
-  gate-level runs, mutants, equivalence and coverage pass.
-- Idle power: 2.46% on run N's routed netlists (limit 15%).
+- The top from RTL to GDS by `make` (run N; run P routes its global route
+  again with the ECO stage), with a full sign-off run recorded on run P
+  (SIGNOFF OPEN): LVS, DRC, routing, IR drop, crossings, all 24 gate-level
+  runs, mutants, equivalence and coverage pass, and no capacitance pin
+  fails.
+- Idle power: 2.76% on run P's routed netlists (limit 15%).
 - Scan shift (all 56 chains), the SRAM half-cycle read check and the
   four-state check pass; `make handoff` writes both levels' views.
 - Each own check (scan shift, flat timing, four-state, idle power, SRAM
@@ -124,16 +122,16 @@ Closed:
   top's sign-off configuration and was seen failing with it on run L's
   build.
 
-Open. Each row of `signoff/pending`, with its figure and cause (run N's
-sign-off, and run O's `--only` reading):
+Open. Each row of `signoff/pending`, with its figure and cause (run P's
+sign-off; runs N and O for comparison):
 
 | row | figure | cause |
 |---|---|---|
-| `combiner:slack:setup/*` | -1.147 ns at ss in func and bist, 50 endpoints, TNS -28.4 ns (run M: -2.26 ns, 94, -42.6; run O: -1.076 ns, 4, -2.39) | the flow's incremental global routes after its repair take nets round the full spine (220 nets over 500 um and 1.5 times their pins' spanning tree); detailed routing follows the guides. The worst path is in the rotation cell's operand select (`u_qr.rotation[1].u_cell.issue_slot[0]` to `b_0[7]`). |
-| `combiner:electrical:slew/*` | 647 pins over 1 ns at ss (273 at tt, 146 at ff), worst 3.48 ns (run O: 583, 183, 114) | the same detoured nets (net16191: 373 um of guides before the last diode round, 2,836 um after) |
-| `combiner:antenna` | 148 nets (run M 170; run O 5) | diodes before the flow's global route and one round after its repair left 48 nets, and detailed routing lengthened the rest; run O's ECO stage puts diodes on the routed wires with every cell held and converged in two passes, leaving 5 |
-| `combiner:clocks:port_skew/*` | 0.550 ns about the mean arrival at ss (limit 0.5; run M 0.684; run O 1.081) | the beam output registers sit behind the `out_clk` gate, whose tree adds its delay (run N); in run O the gate's last delay buffer is out, but the copies of the `clk_regs` leaf drivers load the level above and put the register file's staging registers, which end scan chains, 1.08 ns late. Three attempts (M, N, O) |
-| `combiner:clocks:slew/*` | 221 ps at tt on 235 pins (limit 150; run M 748 ps on 187; run O 190 ps on 51) | taps take up to 1.5 times their tree's mean load and gated leaves were not repaired (run N); run O's ECO stage copies the drivers of 26 slow leaves beside their far sinks, and 51 pins remain. Three attempts (M, N, O) |
+| `combiner:slack:setup/*` | -1.039 ns at ss in func and bist, 4 endpoints, TNS -2.318 ns (run N: -1.147 ns, 50, -28.4; run O: -1.076 ns, 4, -2.39) | global routing takes nets round the full spine. The worst path (`u_qr.rotation[1].u_cell.issue_slot[0]` to `b_0[7]`) runs through `net26363`, whose buffer the flow's global-route repair placed 550 um north of its driver and loads on 5,037 um of guides; the a221oi at its end takes 2.68 ns. The ECO stage's repair cannot shorten a route. |
+| `combiner:electrical:slew/*` | 563 pins over 1 ns at ss (179 at tt, 112 at ff), worst 3.34 ns (run N: 647, 273, 146) | the same detoured nets (net16191: 373 um of guides before the last diode round, 2,836 um after) |
+| `combiner:antenna` | 5 nets (run N 148) | the ECO stage puts diodes on the routed wires with every cell held and one round after its repair (21 nets left then, 132 diodes); which pass laid out the 5 that remain was not read |
+| `combiner:clocks:port_skew/*` | 0.703 ns about the mean arrival at ss, 5 of 235 over (limit 0.5; run N 0.550; run O 1.081) | the ECO stage's copies of slow `clk_regs` leaf drivers, now at most 100 um from their drivers, still load the level above and put the register file's staging registers, which end scan chains, late. Attempts in runs M, N, O and P |
+| `combiner:clocks:slew/*` | 187.6 ps at tt on 48 pins (limit 150; run N 221 ps on 235; run O 190 ps on 51) | the pins left sit on leaves whose copies did not shorten their wires enough. Attempts in runs M, N, O and P |
 
 Run N (`runs/combiner_route.rst`) found where the detours come from. Each
 round of antenna diodes after the flow's repair moves cells and routes
@@ -148,8 +146,8 @@ the registers of the small clock trees (`clk`'s 193 free registers,
 `ring_clk`, `bist_clk`) to their nearest taps, which took the port-register
 skew from 0.684 to 0.550 ns and the clock slew from 748 to 221 ps.
 
-Flat timing across both levels gives the same setup miss (-1.139 ns at ss
-in func and bist on run N, -1.076 ns on run O) and fails; hold and shift
+Flat timing across both levels gives the same setup miss (-1.039 ns at ss
+in func and bist on run P, -1.139 ns on run N) and fails; hold and shift
 pass.
 
 Run O (`runs/combiner_route.rst`) moved the ECO round into the detailed
@@ -165,8 +163,10 @@ passes converged to no violation. The detours have now had four attempts
 takes them round the same full spine, so setup and slew stay open. The
 next step is placement that leaves tracks in the spine above `u_beam3`,
 where the rotation cells' operand select and the factor copy sit. The
-copies of the `clk_regs` leaf drivers made the port-register skew worse,
-and the stage should keep them off that tree.
+copies of the `clk_regs` leaf drivers made the port-register skew worse.
+Run P keeps each copy within 100 um of its driver, which took the skew
+from 1.081 to 0.703 ns and left 48 clock pins over the slew limit; the
+copies' load on the level above still has to be balanced.
 
 Other open items:
 
@@ -179,11 +179,15 @@ Other open items:
   `qr_busy` stuck-at-1 mutant and three enable mutants, but it fails
   sign-off's design check. The enable equations are checked in the unit
   test of the timing block, which restates them.
-- Review finding C2 on the new gates is open, and C5 is partly resolved:
-  glue test A checks that every consumer of the memory, BIST and register
-  file clocks gets its edge, but no modelled need rests on `t1_valid` or
-  `t1_strobe` in the register file's enable (`doc/design_review.rst`). C4
-  and C6 are resolved.
+- Review findings C2 and C7 are open, and C5 is partly resolved
+  (`doc/design_review.rst`). C5: glue test A checks that every consumer of
+  the memory, BIST and register file clocks gets its edge, but by the
+  specification no legal sequence leaves a counter edge to `t1_valid` or
+  `t1_strobe` alone, so removing either fails only the equation assertion.
+  C7, found by a probe of that test: a `CONTROL` write that sets `SNAP_EN`
+  in the T1 cycle of beat 3, with the array idle, makes the snapshot decide
+  an offer with the QR gate closed. The probe's copy of the test fails, and
+  it is not kept in the test suite. C4 and C6 are resolved.
 - The release faults of flat timing and the floorplan check cannot be
   accepted while both checks fail on a clean copy (the setup miss; the
   top's `clk` chains of 555 or 556 flops, over the planning limit of 550).
