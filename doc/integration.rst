@@ -9,14 +9,17 @@ the SRAM row. The block has one core clock (``clk``, 76.8 MHz) and one ring
 clock (``ring_clk``, 20 MHz), a register ring for control and status, memory
 BIST reached through the ring, and full scan on 50 chains.
 
-Layout figures come from run L, the routed top built by the flow of commit
-83a4555 around the partition signed off at commit 1ba690e. Run L is routed to
-GDS with DRC and LVS clean, but its sign-off gives SIGNOFF OPEN, and the misses
-that matter to integration are listed at the end of this document. The RTL
-has changed since run L: commit 9207d7f adds five clock gates at the top
-(section Clocks). Runs M and N are routed builds of that RTL. The clock
-gate and root tables and the SRAM read-data table below are taken from run
-N; the pins, macros, scan chains and boundary slacks are those of run L.
+Layout and timing figures come from run N, the routed top built by the flow
+of commit 18310cd from the RTL of commit 9207d7f, around the partition signed
+off at commit 1ba690e. Run N is routed to GDS with DRC and LVS clean, but its
+sign-off gives SIGNOFF OPEN, and the misses that matter to integration are
+listed at the end of this document. The pins, macros, clock gates and roots,
+boundary slacks, SRAM paths and scan chains below are all taken from run N,
+and each generated table is named with the command that wrote it. Commit
+9207d7f added five clock gates at the top (section Clocks). Run P, a later
+build, routes run N's global route again with an ECO stage after detailed
+routing. It keeps run N's pins, macros and scan chains, while its timing
+figures differ and are not yet in this document.
 
 Ports, ring protocol and registers are specified in the interface document.
 
@@ -28,7 +31,10 @@ area is 20.24 to 3,479.90 um in x and 21.76 to 1,729.92 um in y. Every signal
 pin of the top is on the west, east or south edge, and the supply pins are the
 met5 straps at the west and east edges (section Power grid).
 
-.. list-table:: Top pins in run L (coordinates in um)
+The pin and macro tables are written by ``scripts/integration_tables.tcl``
+from run N's global-route database. Detailed routing moves no pin or macro.
+
+.. list-table:: Top pins in run N (coordinates in um)
    :header-rows: 1
 
    * - ports
@@ -46,26 +52,25 @@ met5 straps at the west and east edges (section Power grid).
    * - ``clk``, ``rst_n``
      - south
      - met2
-     - x = 1,080.31 and 1,090.43, in the channel between ``u_beam1`` and
-       ``u_beam2``
-   * - ``sym_strobe``, ``slot_type[1:0]``
+     - x = 1,080.31 and 1,090.43
+   * - ``sym_strobe``, ``slot_type[1:0]``, ``ring_clk``, ``ring_rst_n``,
+       ``ring_in_valid``, ``ring_in_data[15:0]``, ``ring_out_valid``,
+       ``ring_out_data[15:0]``
      - south
      - met2
-     - x = 2,140.15 to 2,184.31
-   * - ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``, ``ring_in_data[15:0]``,
-       ``ring_out_valid``, ``ring_out_data[15:0]``
-     - south
-     - met2
-     - x = 2,205.93 to 2,975.05, in that order
+     - x = 2,140.15 to 2,975.05, in that order, bits ascending
    * - ``test_mode``, ``scan_en``, ``scan_in[49:0]``, ``scan_out[49:0]``
      - south
      - met2
-     - x = 2,985.17 to 3,475.07, in that order, under the weights SRAM
+     - x = 2,985.17 to 3,475.07, in that order, bits ascending
+
+The ``clk`` and ``rst_n`` pins stand in the channel between ``u_beam1`` and
+``u_beam2``, and the scan pins under the weights SRAM.
 
 Pins on met2 are 0.28 x 1.0 um and pins on met3 are 1.0 x 0.3 um, each on a
 routing track of its layer.
 
-.. list-table:: Macros in run L (lower-left and upper-right corners in um)
+.. list-table:: Macros in run N (lower-left and upper-right corners in um)
    :header-rows: 1
 
    * - instance
@@ -108,16 +113,16 @@ routing track of its layer.
      - R0
      - 1,556.71, 1,268.35
      - 2,239.81, 1,684.89
-   * - ``u_codebook.memory.u_sram.u_macro``
-     - ``sky130_sram_1kbyte_1rw1r_32x256_8``
-     - R0
-     - 2,300.03, 1,287.39
-     - 2,779.81, 1,684.89
    * - ``u_weights.memory.u_sram.u_macro``
      - ``sky130_sram_1kbyte_1rw1r_32x256_8``
      - MX
      - 2,980.83, 66.11
      - 3,460.61, 463.61
+   * - ``u_codebook.memory.u_sram.u_macro``
+     - ``sky130_sram_1kbyte_1rw1r_32x256_8``
+     - R0
+     - 2,300.03, 1,287.39
+     - 2,779.81, 1,684.89
 
 Every macro is fixed (FIRM) in the database. Soft placement blockages cover
 the three 30 um channels between the partitions and the channels between the
@@ -196,17 +201,19 @@ partition met these budgets with +0.948 ns setup at ss and +0.083 ns hold at
 ff, and its registers on port paths lay within 0.095 ns of their mean clock
 arrival at ss.
 
-The tables below give, for each placement in run L, the worst slack of the
-whole path through the partition's pins, from the top's launching register to
-the partition's capturing register or the reverse. They come from the routed
+The tables below give, for each placement in run N, the worst slack of the
+whole path through the partition's pins, from the top's launching register or
+port to the partition's capturing register or the reverse. They are written by
+``make flat-boundary`` (``scripts/boundary_slack.tcl``), which times the routed
 netlists and extracted parasitics of both levels that ``make flat-timing``
-used on run L, with the same constraints, split by instance and port group in
-a separate timing session (the flat-timing summary gives only the worst
-boundary path over all four instances, +1.447 ns setup at ss and +0.188 ns
-hold at ff, which the split reproduces). Setup is worst at ss and hold at ff
-in every entry. The bist mode gives the func figures to the picosecond.
+uses, with the same constraints, and splits the boundary paths by instance and
+port group. The worst entry of each mode and corner must equal the flat-timing
+summary's worst boundary path over all four instances, or the command fails.
+In run N these are +0.961 ns setup at ss and +0.384 ns hold at ff. Setup is
+worst at ss and hold at ff in every entry. The bist mode gives the func
+figures to the picosecond.
 
-.. list-table:: Boundary slack in func, setup at ss / hold at ff (ns), run L
+.. list-table:: Boundary slack in func, setup at ss / hold at ff (ns), run N
    :header-rows: 1
 
    * - ports
@@ -215,37 +222,37 @@ in every entry. The bist mode gives the func figures to the picosecond.
      - ``u_beam2``
      - ``u_beam3``
    * - samples and swap marker
-     - 8.572 / 0.232
-     - 8.589 / 0.245
-     - 8.678 / 0.279
-     - 7.761 / 0.329
+     - 8.308 / 0.435
+     - 8.894 / 0.396
+     - 8.834 / 0.384
+     - 7.684 / 0.604
    * - weight load
-     - 4.228 / 0.188
-     - 8.061 / 0.201
-     - 8.646 / 0.285
-     - 7.250 / 0.382
+     - 4.853 / 0.450
+     - 7.936 / 0.405
+     - 8.453 / 0.447
+     - 6.557 / 0.674
    * - ``rst_n`` (recovery / removal)
-     - 1.447 / 1.984
-     - 2.866 / 1.571
-     - 3.276 / 1.441
-     - 3.299 / 1.437
+     - 3.602 / 1.496
+     - 4.163 / 1.330
+     - 4.596 / 1.165
+     - 5.256 / 0.945
    * - beam outputs
-     - 3.983 / 0.827
-     - 4.811 / 1.345
-     - 6.164 / 0.542
-     - 5.807 / 0.547
+     - 3.903 / 0.982
+     - 5.668 / 0.800
+     - 6.236 / 0.734
+     - 6.586 / 0.653
    * - ``scan_in``
-     - 1.572 / 1.248
-     - 2.826 / 0.977
-     - 3.394 / 0.904
-     - 3.823 / 0.654
+     - 0.961 / 1.652
+     - 1.985 / 1.217
+     - 2.633 / 1.251
+     - 3.146 / 0.805
    * - ``scan_out``
-     - 1.930 / 1.971
-     - 3.022 / 1.473
-     - 2.559 / 1.441
-     - 4.210 / 1.121
+     - 1.976 / 1.969
+     - 3.285 / 1.391
+     - 3.132 / 1.704
+     - 2.376 / 1.102
 
-.. list-table:: Boundary slack in shift, setup at ss / hold at ff (ns), run L
+.. list-table:: Boundary slack in shift, setup at ss / hold at ff (ns), run N
    :header-rows: 1
 
    * - ports
@@ -254,55 +261,56 @@ in every entry. The bist mode gives the func figures to the picosecond.
      - ``u_beam2``
      - ``u_beam3``
    * - samples and swap marker
-     - 35.552 / 0.232
-     - 35.569 / 0.245
-     - 35.658 / 0.279
-     - 34.741 / 0.329
+     - 35.288 / 0.435
+     - 35.874 / 0.396
+     - 35.814 / 0.384
+     - 34.664 / 0.604
    * - weight load
-     - 31.208 / 0.188
-     - 35.041 / 0.201
-     - 35.626 / 0.285
-     - 34.230 / 0.382
+     - 31.833 / 0.450
+     - 34.916 / 0.405
+     - 35.433 / 0.447
+     - 33.537 / 0.674
    * - ``rst_n``
-     - 28.132 / not checked
-     - 29.580 / not checked
-     - 30.161 / not checked
-     - 29.986 / not checked
+     - 29.683 / not checked
+     - 30.263 / not checked
+     - 30.398 / not checked
+     - 31.050 / not checked
    * - beam outputs
-     - 30.963 / 0.827
-     - 31.791 / 1.345
-     - 33.144 / 0.542
-     - 32.787 / 0.547
+     - 30.883 / 0.982
+     - 32.648 / 0.800
+     - 33.216 / 0.734
+     - 33.566 / 0.653
    * - ``scan_in``
-     - 21.812 / 1.248
-     - 23.066 / 0.977
-     - 23.634 / 0.904
-     - 24.063 / 0.654
+     - 21.201 / 1.652
+     - 22.225 / 1.217
+     - 22.873 / 1.251
+     - 23.386 / 0.805
    * - ``scan_out``
-     - 22.170 / 1.971
-     - 23.262 / 1.473
-     - 22.799 / 1.441
-     - 24.450 / 1.121
+     - 22.216 / 1.969
+     - 23.525 / 1.391
+     - 23.372 / 1.704
+     - 22.616 / 1.102
 
 Every boundary path of every placement has positive slack in every mode at
 ss and ff. The lowest margins are at ``u_beam0``, the placement farthest from
-the solver and from the east edge, on its weight-load inputs (+4.228 ns), its
-reset (+1.447 ns) and its scan ports (+1.572 ns) at ss. In shift,
-``test_mode`` connects ``rst_n`` straight to the pin, and the hold check from
-an asynchronous pin is not made.
+the solver and from the east edge, on its scan ports (+0.961 ns from
+``scan_in[5]``), its reset (+3.602 ns), its beam outputs (+3.903 ns) and its
+weight-load inputs (+4.853 ns) at ss. In shift, ``test_mode`` connects
+``rst_n`` straight to the pin, and the hold check from an asynchronous pin is
+not made.
 
-The 188 failing setup paths of run L at ss (-1.875 ns at worst) all start in
-the QR array and end in the QR array or the snapshot's vector register, so
-none crosses a partition pin or a port. The worst setup to an output port is
-+1.930 ns (``scan_out[0]``) in func at ss. Both figures come from the same
-kind of separate session on the same files.
+The 50 failing setup endpoints of run N at ss (-1.139 ns at worst in flat
+timing) all start and end in the QR array, so none of their paths crosses a
+partition pin or a port. The worst setup to an output port is +1.976 ns
+(``scan_out[5]``, from ``u_beam0``) in func at ss. Both figures come from
+``make flat-boundary``.
 
 Top port budgets
 ~~~~~~~~~~~~~~~~
 
 The top's own budgets are those of the specification, section Budgets. For
 the chip they count from the mean clock arrival at the block's registers,
-which in run L's sign-off is 6.461 ns after the ``clk`` pin and 1.783 ns after
+which in run N's sign-off is 5.926 ns after the ``clk`` pin and 1.828 ns after
 the ``ring_clk`` pin at ss. The scan ports take a quarter of the core period
 (3.26 ns) in func and bist and 10 ns in shift, which leaves the rest of each
 partition chain's half-period budget to the wire across the top.
@@ -335,13 +343,13 @@ carry a maximum delay of one core period (13.02 ns, or 40 ns in shift) and no
 hold check.
 
 In run N the root buffer of the ``clk`` tree (``clkbuf_0_clk``) stands at
-(1,847, 782) um in the spine, 767 um east of the ``clk`` pin (run L: 1,959,
-981). In run L the mean clock arrival at the registers of both levels was
-6.559 ns at ss and 2.342 ns at ff (flat timing). Inside each partition its
-own tree adds 1.816 ns at ss (partition sign-off at commit 1ba690e).
-The ``ring_clk`` tree has its root at (2,544, 605) um and a mean arrival of
-1.782 ns at ss. The chip's clock tree must balance against these insertion
-delays.
+(1,847, 782) um in the spine, 767 um east of the ``clk`` pin, and the root of
+the ``ring_clk`` tree (``clkbuf_0_ring_clk``) at (2,558, 624) um, 352 um east
+of the ``ring_clk`` pin (``scripts/integration_tables.tcl``). The mean clock
+arrival at the registers of both levels is 5.969 ns at ss and 2.114 ns at ff
+on ``clk`` and 1.827 ns at ss on ``ring_clk`` (flat timing of run N). Inside
+each partition its own tree adds 1.816 ns at ss (partition sign-off at commit
+1ba690e). The chip's clock tree must balance against these insertion delays.
 
 Clock gates
 ~~~~~~~~~~~
@@ -360,7 +368,7 @@ Clock gating, gives them:
    * - gate
      - gated registers
      - enable register
-     - in run L
+     - before commit 9207d7f
    * - ``u_gate_beam0`` to ``u_gate_beam3``
      - partitions ``u_beam0`` to ``u_beam3``
      - ``en_beam[0]`` to ``en_beam[3]``
@@ -485,9 +493,9 @@ database, whose cells detailed routing does not move).
 
 The partition gates stand above their partitions' clock pins. Six of the
 gates stand over 300 um from their enable registers, and ``u_gate_out`` sits
-at the east edge beside its registers, 1,607 um from the clock root. In run L
-the gates' enable checks had +6.055 ns (``u_gate_qr``) to +8.695 ns of setup
-slack at ss, measured in a separate session like the boundary figures.
+at the east edge beside its registers, 1,607 um from the clock root. In run N
+the gates' enable checks have +5.643 ns (``u_gate_qr``) to +9.074 ns of setup
+slack at ss in func (``make flat-boundary``).
 
 Synchronizers and resets
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -585,7 +593,7 @@ Power grid
 
 The top's met5 straps pass over the SRAMs and the partitions and connect to
 their met4 supply pins. The chip feeds the block at both ends of every met5
-strap on the west and east die edges. Run L has 62 ``VDD`` straps at y = 48.96
+strap on the west and east die edges. Run N has 62 ``VDD`` straps at y = 48.96
 to 1,708.16 um and 63 ``VSS`` straps at y = 35.36 to 1,721.76 um, which gives
 124 ``VDD`` and 126 ``VSS`` feed points at x = 1.0 and 3,499.0 um. The IR-drop
 figures below assume an ideal supply at every one of them.
@@ -604,10 +612,10 @@ for the partition, because the drops of the two levels add.
      - source
    * - top
      - 2%
-     - 0.707% (12.7 mV)
-     - 0.691% (12.4 mV)
+     - 0.700% (12.6 mV)
+     - 0.684% (12.3 mV)
      - over ``u_beam3`` at (1,893, 330) um
-     - run L sign-off
+     - run N sign-off
    * - partition
      - 1%
      - 0.0057% (0.102 mV)
@@ -615,7 +623,7 @@ for the partition, because the drops of the two levels add.
      - clock buffers in the partition's north half
      - partition sign-off at commit 1ba690e
 
-The two levels together drop at most 0.72% of the supply. The top's analysis
+The two levels together drop at most 0.71% of the supply. The top's analysis
 takes each partition at the 18.59 mW of its own workload run and each SRAM at
 6 mW, and the partition's analysis takes ideal supplies at its 18 met4 pin
 shapes. The SRAM power is an estimate, so both IR-drop figures are estimates.
@@ -666,7 +674,7 @@ Port 1 of every macro is used only by BIST. The capture registers are
 ``capture0[31:0]`` and ``capture1[31:0]`` in each collar, without reset or
 enable. The BIST select of each collar is the register ``bist_sel``, one cycle
 behind the controller's select ``u_mbist.b_sel``. The top is synthesized flat,
-and in run L synthesis merged the five equal select registers into one,
+and in run N synthesis merged the five equal select registers into one,
 ``u_window0.bist_sel``, which drives all five collars.
 
 In test mode both chip selects are held off and the capture registers take an
@@ -694,21 +702,22 @@ ss and ff rests on that view with a 10% derate, so every SRAM figure here is an
 estimate. The macros drive read data after the falling edge of their clock,
 which leaves half a cycle to the capture register.
 
-.. list-table:: SRAM paths in run L, func and bist (ns)
+.. list-table:: SRAM paths in run N, func and bist (ns)
    :header-rows: 1
 
    * - path
      - setup at ss
      - hold at ff
    * - read data to the capture registers
-     - +2.709 (``u_window2`` ``dout0``)
-     - +6.348
+     - +3.193 (``u_window2`` ``dout0``)
+     - +6.583
    * - into the macro pins
-     - +2.637 (``u_window0``, from the BIST select to ``din0``)
-     - +0.142 (``u_codebook`` ``addr0``)
+     - +3.698 (``u_window0`` ``addr0``, from
+       ``u_mbist.depth[0].addr_q[7]$_DFF_PN0_``)
+     - +0.113 (``u_window2`` ``addr1``)
 
-The read-data row is from run L's flat timing, and the input row from a
-separate session on the same netlists, parasitics and constraints.
+Both rows are written by ``make flat-boundary`` from run N's flat-timing
+files. The read-data row is the SRAM figure of flat timing itself.
 
 Standard cells slow down about 2.1 times from typical to ss at 1.60 V and
 100 C, and the macro's view has no such corner. ``make sram-capture`` therefore
@@ -779,7 +788,7 @@ factor reinitialized. March data is left in every macro, so the codebook must
 be reloaded and ``WEIGHTS`` reads March data until new solves are written. The
 solver waits until ``CODEBOOK_VALID`` is written.
 
-The bist mode is the func mode with the collars' select held at 1. In run L it
+The bist mode is the func mode with the collars' select held at 1. In run N it
 has the func figures at both corners, including the failing setup paths inside
 the QR array at ss.
 
@@ -817,7 +826,7 @@ shift because no chain crosses between them. ``rst_n`` and ``ring_rst_n`` reset
 the registers directly in test mode and must be held high while shifting.
 
 The longest chain has 556 flops, so a load takes 556 shift cycles (22.24 us at
-25 MHz). In run L the shift mode has +10.066 ns setup at ss and +0.058 ns hold
+25 MHz). In run N the shift mode has +10.028 ns setup at ss and +0.023 ns hold
 at ff over both levels (flat timing), and ``make scan-shift`` passes a pattern
 through all 56 chains of the routed netlists of both levels (656 shift cycles
 of 40 ns). No mode constrains the capture cycle, and the project generates no
@@ -830,7 +839,14 @@ Each partition has six chains of 194 or 195 flops, 1,168 flops in all. The
 chains are the same in all four placements. Names are those of the signed-off
 partition netlist, with the cell suffix that synthesis gives them.
 
-.. list-table::
+The chain tables of this section are written by ``make scan-chain-tables``
+(``scripts/scan_chain_tables.py``) from the chains that ``make scan-shift``
+traces through the routed netlists of both levels of run N. The command fails
+if a chain fails the shift test, if a partition chain does not pass straight
+through the top at its bits, or if a chain ends on a synchronizer's first
+stage.
+
+.. list-table:: Partition chains in run N
    :header-rows: 1
 
    * - chain
@@ -869,7 +885,7 @@ Bits 0 to 23 of the top's ``scan_in`` and ``scan_out`` pass straight through
 to the partitions. Bit 6n + k is chain k of ``u_beam<n>``, with the length,
 first and last register given above, under the instance name.
 
-.. list-table::
+.. list-table:: Partition chains at the top in run N
    :header-rows: 1
 
    * - bits
@@ -889,12 +905,10 @@ first and last register given above, under the instance name.
      - the same
 
 Bits 24 to 49 are the top's own chains, stitched by placement in strips from
-west to east. Bits 24 to 48 hold the 13,880 ``clk`` flops of the top, reached
-through the clock gates, and bit 49 holds the 138 ``ring_clk`` flops. The
-figures are those of run L, whose flow predates the five new gates, so the
-next build will differ slightly.
+west to east. Bits 24 to 48 hold the 13,892 ``clk`` flops of the top, reached
+through the clock gates, and bit 49 holds the 138 ``ring_clk`` flops.
 
-.. list-table::
+.. list-table:: Top chains in run N
    :header-rows: 1
 
    * - bit
@@ -905,133 +919,133 @@ next build will differ slightly.
    * - 24
      - ``clk``
      - 555
-     - ``u_window0.capture1[18]$_SDFF_PP0_``
-     - ``u_window0.capture1[12]$_SDFF_PP0_``
+     - ``u_window0.capture1[23]$_SDFF_PP0_``
+     - ``u_window0.capture1[5]$_DFF_P_``
    * - 25
      - ``clk``
-     - 555
+     - 556
+     - ``u_window0.capture1[16]$_SDFF_PP0_``
      - ``u_window0.capture1[22]$_SDFF_PP0_``
-     - ``u_qr.buffer_old[1][128]$_DFFE_PP_``
    * - 26
      - ``clk``
-     - 555
-     - ``u_snapshot.old_vector[123]$_DFFE_PP_``
-     - ``u_window1.capture1[6]$_DFF_P_``
+     - 556
+     - ``u_window0.capture1[26]$_SDFF_PP0_``
+     - ``u_window1.capture1[5]$_DFF_P_``
    * - 27
      - ``clk``
      - 555
-     - ``u_window1.capture1[2]$_DFF_P_``
+     - ``u_window1.capture1[12]$_SDFF_PP0_``
      - ``u_window1.capture1[19]$_SDFF_PP0_``
    * - 28
      - ``clk``
      - 556
      - ``u_window1.capture1[20]$_SDFF_PP0_``
-     - ``u_window1.capture1[27]$_SDFF_PP0_``
+     - ``u_window1.capture1[30]$_SDFF_PP0_``
    * - 29
      - ``clk``
-     - 555
-     - ``u_window1.capture1[31]$_DFF_P_``
-     - ``u_window2.capture1[6]$_DFF_P_``
+     - 556
+     - ``u_window2.capture0[7]$_DFF_P_``
+     - ``u_window2.capture1[7]$_DFF_P_``
    * - 30
      - ``clk``
      - 555
-     - ``u_window2.capture1[0]$_DFF_P_``
-     - ``u_window2.capture1[11]$_SDFF_PP0_``
+     - ``u_window2.capture1[26]$_SDFF_PP0_``
+     - ``u_window2.capture1[5]$_DFF_P_``
    * - 31
      - ``clk``
-     - 555
+     - 556
      - ``u_window2.capture1[28]$_SDFF_PP0_``
-     - ``u_window2.capture1[27]$_SDFF_PP0_``
+     - ``u_qr.copy_factor[5][28]$_DFFE_PP_``
    * - 32
      - ``clk``
-     - 555
-     - ``u_qr.rotation[0].u_cell.row[0].present.element[5].stored.value[23]$_SDFFE_PP0P_``
-     - ``u_qr.copy_factor[7][23]$_DFFE_PP_``
+     - 556
+     - ``u_qr.rotation[0].u_cell.row[0].present.element[4].stored.value[22]$_SDFFE_PP0P_``
+     - ``u_qr.copy_factor[19][28]$_DFFE_PP_``
    * - 33
      - ``clk``
-     - 556
-     - ``u_qr.copy_factor[8][32]$_DFFE_PP_``
-     - ``u_qr.copy_factor[9][23]$_DFFE_PP_``
+     - 555
+     - ``u_qr.copy_factor[19][27]$_DFFE_PP_``
+     - ``u_qr.copy_factor[8][28]$_DFFE_PP_``
    * - 34
      - ``clk``
-     - 555
-     - ``u_qr.copy_factor[12][32]$_DFFE_PP_``
-     - ``u_qr.rotation[1].u_cell.row[2].present.element[7].stored.value[26]$_SDFFE_PP0P_``
+     - 556
+     - ``u_qr.copy_factor[22][27]$_DFFE_PP_``
+     - ``u_qr.rotation[1].u_cell.row[0].present.element[4].stored.value[27]$_SDFFE_PP0P_``
    * - 35
      - ``clk``
-     - 555
-     - ``u_qr.rotation[1].u_cell.row[2].present.element[6].stored.value[26]$_SDFFE_PP0P_``
-     - ``u_qr.rotation[1].u_cell.row[2].present.element[6].stored.value[23]$_SDFFE_PP0P_``
+     - 556
+     - ``u_qr.rotation[1].u_cell.row[0].present.element[4].stored.value[22]$_SDFFE_PP0P_``
+     - ``u_qr.rotation[1].u_cell.row[2].present.element[5].stored.value[27]$_SDFFE_PP0P_``
    * - 36
      - ``clk``
      - 555
-     - ``u_mbist.depth[0].addr_q[7]$_DFF_PN0_``
-     - ``u_mbist.depth[0].addr_q[2]$_DFF_PN0_``
+     - ``u_qr.rotation[1].u_cell.row[2].present.element[6].stored.value[27]$_SDFFE_PP0P_``
+     - ``u_mbist.depth[0].addr_q[3]$_DFF_PN0_``
    * - 37
      - ``clk``
-     - 555
-     - ``u_mbist.depth[0].address[5]$_DFFE_PN0P_``
-     - ``u_mbist.depth[0].en0_q$_DFF_PN0_``
+     - 556
+     - ``u_mbist.depth[0].address[2]$_DFFE_PN0P_``
+     - ``u_reg_file.staging[6][17]$_DFFE_PP_``
    * - 38
      - ``clk``
      - 556
-     - ``u_reg_file.staging[3][14]$_DFFE_PP_``
-     - ``u_reg_file.staging[6][14]$_DFFE_PP_``
+     - ``u_reg_file.staging[6][26]$_DFFE_PP_``
+     - ``u_reg_file.staging[1][26]$_DFFE_PP_``
    * - 39
      - ``clk``
      - 555
-     - ``u_reg_file.staging[2][13]$_DFFE_PP_``
-     - ``u_codebook.capture1[11]$_SDFF_PP0_``
+     - ``u_reg_file.staging[0][28]$_DFFE_PP_``
+     - ``u_reg_file.staging[0][25]$_DFFE_PP_``
    * - 40
      - ``clk``
-     - 555
+     - 556
      - ``u_codebook.capture1[9]$_SDFF_PP0_``
-     - ``u_codebook.capture1[25]$_SDFF_PP0_``
+     - ``u_codebook.capture1[17]$_SDFF_PP0_``
    * - 41
      - ``clk``
-     - 555
-     - ``u_codebook.capture1[27]$_SDFF_PP0_``
-     - ``u_codebook.capture1[15]$_SDFF_PP0_``
+     - 556
+     - ``u_codebook.capture1[4]$_DFF_P_``
+     - ``u_codebook.capture1[21]$_SDFF_PP0_``
    * - 42
      - ``clk``
      - 555
-     - ``u_codebook.capture0[25]$_DFF_P_``
-     - ``u_codebook.capture0[19]$_DFF_P_``
+     - ``u_codebook.capture0[12]$_DFF_P_``
+     - ``u_codebook.capture0[27]$_DFF_P_``
    * - 43
      - ``clk``
      - 556
-     - ``u_solver.cb_word[23]$_DFF_P_``
-     - ``u_solver.cb_word[31]$_DFF_P_``
+     - ``u_solver.beam_exponent[2][9]$_DFFE_PP_``
+     - ``u_solver.beam_exponent[0][4]$_DFFE_PP_``
    * - 44
      - ``clk``
-     - 555
-     - ``u_solver.cb_word[12]$_DFF_P_``
-     - ``u_solver.u_add.p_man_1[16]$_DFF_P_``
+     - 556
+     - ``u_solver.beam_exponent[2][6]$_DFFE_PP_``
+     - ``u_solver.close_max[6]$_DFF_P_``
    * - 45
      - ``clk``
      - 555
-     - ``u_solver.u_add.aligned_high_1[13]$_SDFF_PP0_``
-     - ``u_solver.u_add.aligned_low_1[12]$_SDFF_PP0_``
+     - ``u_solver.u_add.p_man_1[14]$_DFF_P_``
+     - ``u_solver.u_add.aligned_low_1[2]$_DFF_P_``
    * - 46
      - ``clk``
-     - 555
-     - ``u_solver.vector_real[30][19]$_DFFE_PP_``
-     - ``u_solver.vector_real[27][21]$_DFFE_PP_``
+     - 556
+     - ``u_solver.u_add.aligned_high_1[13]$_SDFF_PP0_``
+     - ``u_solver.vector_real[3][18]$_DFFE_PP_``
    * - 47
      - ``clk``
-     - 555
-     - ``u_solver.vector_real[20][20]$_DFFE_PP_``
-     - ``u_solver.vector_real[21][22]$_DFFE_PP_``
+     - 556
+     - ``u_solver.vector_real[0][18]$_DFFE_PP_``
+     - ``u_solver.vector_real[16][19]$_DFFE_PP_``
    * - 48
      - ``clk``
      - 556
-     - ``u_solver.vector_real[23][18]$_DFFE_PP_``
+     - ``u_solver.vector_real[23][19]$_DFFE_PP_``
      - ``u_beam_out.beam_data[126]$_DFFE_PN0P_``
    * - 49
      - ``ring_clk``
      - 138
-     - ``u_ring_bridge.payload_wdata[18]$_DFFE_PP_``
-     - ``u_ring_bridge.payload_addr[6]$_DFFE_PP_``
+     - ``u_ring_bridge.payload_wdata[26]$_DFFE_PP_``
+     - ``u_ring_bridge.payload_addr[2]$_DFFE_PP_``
 
 The 25 ``clk`` chains of 555 or 556 flops are over the planning figure of 550
 and under the limit of 600. No chain ends on the first stage of a
@@ -1040,20 +1054,20 @@ synchronizer.
 Open items
 ----------
 
-Run L is not signed off, and these misses of its sign-off bear on
+Run N is not signed off, and these misses of its sign-off bear on
 integration.
 
-* Setup at ss fails by up to 1.875 ns on 190 endpoints in func and bist, all
-  on paths from the QR array and none through a port or partition pin. Flat
-  timing over both levels finds 188.
-* At ss 1,048 pins exceed the 1 ns slew limit and 34 drivers their
-  capacitance limit, on nets that detailed routing took far round their
-  global routes.
-* The registers on port paths spread 1.09 ns about the mean ``clk`` arrival
-  at ss against 0.5 ns, with the window SRAMs' capture registers clocked
-  latest. Eleven clock pins of one leaf reach 333 ps of slew at tt against
-  150 ps.
-* 308 nets break the antenna rule, none of them at a partition input.
+* Setup at ss fails by up to 1.147 ns on 50 endpoints in func and bist, all
+  on paths inside the QR array and none through a port or partition pin. Flat
+  timing over both levels also finds 50 (-1.139 ns).
+* At ss 647 pins exceed the 1 ns slew limit and 6 drivers their capacitance
+  limit, on nets whose routes run far round their pins through the congested
+  spine.
+* The registers on port paths spread 0.550 ns about the mean ``clk`` arrival
+  at ss against 0.5 ns, with the beam output registers behind ``u_gate_out``
+  clocked latest (``u_beam_out.beam_data[91]`` at 6.476 ns against a mean of
+  5.926 ns). At tt 235 clock pins exceed 150 ps of slew, the worst at 221 ps.
+* 148 nets break the antenna rule, none of them at a partition pin.
 
 The SRAM figures rest on a typical-only view and are estimates. The capture
 cycle of scan is not timed.

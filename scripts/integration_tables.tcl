@@ -269,38 +269,42 @@ foreach item [lsort -real -decreasing -index 0 [lsort -integer -index 2 [lsort -
         [point [um [$box xMin]] [um [$box yMin]] 2] [point [um [$box xMax]] [um [$box yMax]] 2]]
 }
 
-# clock root
-set root_name clkbuf_0_clk
-set root [$block findInst $root_name]
-if {$root eq "NULL"} {
-    fail "no clock root buffer $root_name"
-}
-set root_at [center $root]
-
-# clock port of the root, through buffers
-set net [input_net $root]
-set port NULL
-for {set step 0} {$step < 20 && $net ne "NULL"} {incr step} {
-    set bterms [$net getBTerms]
-    if {[llength $bterms]} {
-        set port [lindex $bterms 0]
-        break
+# clock roots, each with its port through buffers
+set root_table {}
+foreach root_name {clkbuf_0_clk clkbuf_0_ring_clk} {
+    set root [$block findInst $root_name]
+    if {$root eq "NULL"} {
+        fail "no clock root buffer $root_name"
     }
-    set iterm [driver $net]
-    if {$iterm eq "NULL" || ![is_buffer [[$iterm getInst] getMaster]]} break
-    set net [input_net [$iterm getInst]]
+    set at [center $root]
+
+    set net [input_net $root]
+    set port NULL
+    for {set step 0} {$step < 20 && $net ne "NULL"} {incr step} {
+        set bterms [$net getBTerms]
+        if {[llength $bterms]} {
+            set port [lindex $bterms 0]
+            break
+        }
+        set iterm [driver $net]
+        if {$iterm eq "NULL" || ![is_buffer [[$iterm getInst] getMaster]]} break
+        set net [input_net [$iterm getInst]]
+    }
+    if {$port eq "NULL"} {
+        fail "no port drives $root_name through buffers"
+    }
+    set port_box [[lindex [$port getBPins] 0] getBBox]
+    set port_at [list [um [expr {([$port_box xMin] + [$port_box xMax]) / 2.0}]] [um [expr {([$port_box yMin] + [$port_box yMax]) / 2.0}]]]
+    set east [expr {[lindex $at 0] - [lindex $port_at 0]}]
+    set north [expr {[lindex $at 1] - [lindex $port_at 1]}]
+    set offset "[number [expr {abs($east)}]] [expr {$east < 0 ? "west" : "east"}],\
+        [number [expr {abs($north)}]] [expr {$north < 0 ? "south" : "north"}]"
+    lappend root_table [list ``$root_name`` ``[[$root getMaster] getName]`` [point {*}$at] \
+        ``[plain [$port getName]]`` [point {*}$port_at 2] $offset]
+    if {$root_name eq "clkbuf_0_clk"} {
+        set root_at $at
+    }
 }
-if {$port eq "NULL"} {
-    fail "no port drives $root_name through buffers"
-}
-set port_box [[lindex [$port getBPins] 0] getBBox]
-set port_at [list [um [expr {([$port_box xMin] + [$port_box xMax]) / 2.0}]] [um [expr {([$port_box yMin] + [$port_box yMax]) / 2.0}]]]
-set east [expr {[lindex $root_at 0] - [lindex $port_at 0]}]
-set north [expr {[lindex $root_at 1] - [lindex $port_at 1]}]
-set offset "[number [expr {abs($east)}]] [expr {$east < 0 ? "west" : "east"}],\
-    [number [expr {abs($north)}]] [expr {$north < 0 ? "south" : "north"}]"
-set root_table [list [list ``$root_name`` ``[[$root getMaster] getName]`` [point {*}$root_at] \
-    ``[plain [$port getName]]`` [point {*}$port_at 2] $offset]]
 
 # Clock gates are the cells with a GCLK pin. Each enable register is found
 # from the gate's GATE pin back through buffers and inverters to the first
@@ -359,11 +363,11 @@ append text [list_table "Macros in run $run (lower-left and upper-right corners 
     {instance master orientation {lower left} {upper right}} $macro_table] \n\n
 append text [list_table "Clock gates and enable registers in run $run (cell centers in um)" \
     {gate {gate at} {enable register at} {enable register} {gate to register} {gate to clock root}} $gate_table] \n\n
-append text [list_table "Clock root in run $run (cell center in um)" \
+append text [list_table "Clock roots in run $run (cell centers in um)" \
     {instance master at port {port at} {from the port}} $root_table] \n
 
 set channel [open $out w]
 puts -nonewline $channel $text
 close $channel
 puts "INTEGRATION-TABLES: [llength $pin_table] pin rows, [llength $macro_table] macros,\
-    [llength $gate_table] clock gates, root $root_name written to $out"
+    [llength $gate_table] clock gates, [llength $root_table] clock roots written to $out"

@@ -89,3 +89,24 @@ $(FLAT_DIR)/beam_%_estimate.spef: $(wildcard $(FLAT_BEAM_RESULTS)/$(FLAT_BEAM_ST
 	@mkdir -p $(FLAT_DIR)
 	-FLAT_ODB=$(FLAT_BEAM_RESULTS)/$*.odb FLAT_SPEF=$@.tmp \
 	    $(FLAT_OPENROAD) > $(@:.spef=.log) 2>&1 && mv $@.tmp $@; tail -1 $(@:.spef=.log)
+
+# Boundary slack split by partition instance and port group, the SRAM paths
+# and the other figures of the integration manual, from the same files. The
+# flat-timing sessions run first, because the split is checked against them.
+FLAT_RUN ?=
+BOUNDARY_RESULTS = $(addprefix $(FLAT_DIR)/boundary_,$(addsuffix .result,$(FLAT_SESSIONS)))
+
+.PHONY: flat-boundary
+flat-boundary: $(BOUNDARY_RESULTS)
+	-@FLAT_DIR=$(FLAT_DIR) FLAT_SUMMARY=$(FLAT_SUMMARY) tclsh scripts/flat_timing.tcl > $(FLAT_DIR)/summary.log
+	@BOUNDARY_DIR=$(FLAT_DIR) BOUNDARY_RUN=$(FLAT_RUN) BOUNDARY_RST=$(FLAT_DIR)/boundary.rst \
+	    BOUNDARY_NOTES=$(FLAT_DIR)/boundary.txt tclsh scripts/boundary_slack.tcl
+
+.PHONY: $(BOUNDARY_RESULTS)
+$(BOUNDARY_RESULTS): $(FLAT_DIR)/boundary_%.result: $(FLAT_RESULTS)
+	-FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) BOUNDARY_OUT=$@ \
+	FLAT_TOP_DB=$(FLAT_TOP_RESULTS)/$(FLAT_TOP_STAGE).odb FLAT_BEAM_DB=$(FLAT_BEAM_RESULTS)/$(FLAT_BEAM_STAGE).odb \
+	FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_BEAM_NETLIST=$(FLAT_BEAM_NETLIST) \
+	FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_$(word 2,$(subst _, ,$*))) FLAT_BEAM_SPEF=$(FLAT_BEAM_SPEF_$(word 2,$(subst _, ,$*))) \
+	    sta -no_init -no_splash -threads $(FLAT_THREADS) -exit scripts/boundary_slack.tcl > $(FLAT_DIR)/boundary_$*.log 2>&1; \
+	    tail -1 $(FLAT_DIR)/boundary_$*.log

@@ -14,3 +14,10 @@ BREAK ?=
 scan-shift:
 	$(PYTHON) scripts/scan_shift.py --beam-netlist $(BEAM_NETLIST) --combiner-netlist $(COMBINER_NETLIST) \
 	    --levels $(SCAN_SHIFT_LEVELS) --scan-enable $(SCAN_ENABLE) --out $(SCAN_SHIFT_DIR) --break '$(value BREAK)'
+
+# chain tables of the integration manual, from the same run
+SCAN_RUN ?=
+
+.PHONY: scan-chain-tables
+scan-chain-tables: scan-shift
+	$(PYTHON) scripts/scan_chain_tables.py --scan-dir $(SCAN_SHIFT_DIR) --run '$(SCAN_RUN)' --out $(SCAN_SHIFT_DIR)/chains.rst
