@@ -202,6 +202,9 @@ Other open items:
   addresses between swaps, catches it); and `valid_p3` as the accumulator
   enable, which only a gap inside a vector shows, which the interface
   excludes.
+- The integration manual's tables come from run N (`make flat-boundary`,
+  `make scan-chain-tables`, `scripts/integration_tables.tcl`); run P's
+  timing figures are not yet in it.
 - The SRAMs have a typical timing view only; their ss and ff timing is an
   estimate.
 - `inv_sqrt` is instantiated twice (QR array and solver).
