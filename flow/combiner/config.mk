@@ -98,6 +98,12 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # The ECO stage on the routed wires, in the detailed router's own session
 # (flow/combiner/route_eco.tcl, run O on).
 export POST_DETAIL_ROUTE_TCL = $(COMBINER_FLOW)/post_detail_route.tcl
+# The ECO stage's extractions rewrite the wires and drop the router's
+# minimum-area patches (run S: 1,644 markers at sign-off, and DRT-1010 in a
+# new router session), so the fill stage's session lays every signal wire
+# again on the stored guides before the fillers
+# (flow/combiner/pre_fillcell.tcl).
+export PRE_FILLCELL_TCL = $(COMBINER_FLOW)/pre_fillcell.tcl
 
 # Run L, on the routed partition's abstract, ended global routing with an
 # overflow of 45 at the north-east corner of u_beam3, and of 13 after 50
