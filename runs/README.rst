@@ -198,3 +198,13 @@ hold at the fast corner. The record of each run is beside this table.
      - not routed in detail; slew pins R 424, RG4 11; detoured nets R 220, RG4 141
      - run N's flow rebuilt from an empty build folder (R); SRAM clock buffers, routability placement, root nets' rules off (RG4)
      - ``combiner_route.rst``
+   * - top route, ECO stage and fill stage, run S
+     - combiner
+     - GDS, sign-off (recorded)
+     - +0.246
+     - 0
+     - +0.035
+     - 0
+     - 0 (router, all passes), router check clean, deck clean, LVS clean; 1 antenna net; first sign-off before the fill stage: 1,644 minimum-area markers
+     - RG4's global route (flow of commit 3678326); fill stage of commit 4ef9f7f; 1,044,800 um2 of cells, 187.71 mW
+     - ``combiner_route.rst``

@@ -9,21 +9,23 @@ interference covariance, a triangular solver that turns each beam's steering
 vector into MVDR weights once per symbol, the codebook and weights SRAMs,
 memory BIST, scan and a register ring.
 
-![routed top, run P](runs/combiner_routed.png)
+![routed top, run S](runs/combiner_routed.png)
 
 The design is not signed off. The `beam` partition is routed and gives
 SIGNOFF PASS (commit 1ba690e; again at commit 232b94b on the gated top
-RTL, which its bench includes, and again on run N's rebuild). The top (run
-N: the RTL of commit 9207d7f, which added five clock gates after the freeze
-for the idle-power miss, built by the flow of commit 18310cd from an empty
-build folder) is routed to GDS with DRC and LVS clean. Run P routes run
-N's global route again with the ECO stage after detailed routing of commit
-e3c7532. Its sign-off run gives SIGNOFF OPEN on setup (-1.039 ns, 4
-endpoints) and slew on nets that global routing takes round the spine, 5
-antenna nets, port-register clock skew (0.703 ns) and clock slew (187.6 ps
-at tt on 48 pins). Each is listed in `signoff/pending` (see Status). The
-idle-power ratio passes (2.76%). The partition outline is 500 x 617.44 um,
-the die 3,500 x 1,750 um.
+RTL, which its bench includes, and again, with the same figures, on run
+R's rebuild from an empty build folder). The top (run S: the RTL of commit
+9207d7f, which added five clock gates after the freeze for the idle-power
+miss of run L, built stage by stage by the flow of commit 4ef9f7f: synthesis and
+floorplan in run R, placement to global route in run R's trial RG4, the
+rest in run S; not yet in one `make signoff`) is routed to GDS with
+DRC, LVS and the router's check clean. Its sign-off gives SIGNOFF FAIL on
+two pending rows that no longer match anything (setup and port-register
+skew now meet; the rows are removed at the commit that records it), and
+three open rows: one antenna net, 20 slew pins on three buffer-input nets
+and clock slew at tt on 21 pins (see Status). Flat timing, scan shift, the
+SRAM read check, the four-state check and idle power (2.93%) pass on it.
+The partition outline is 500 x 617.44 um, the die 3,500 x 1,750 um.
 
 ## Targets and results
 
@@ -35,16 +37,16 @@ the die 3,500 x 1,750 um.
 | BIST run | under 30,000 cycles | 8,195 | bench `test=bist`, commits d1fc546 and 9207d7f |
 | partition setup and hold, every mode, ss, tt and ff, extracted | no negative slack | +0.95 ns setup, +0.08 ns hold | `signoff run signoff/beam.toml`, commit 5c6d6b9 (`runs/beam_route.rst`) |
 | partition static IR drop | 1% | 0.006% | same run |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS (setup +0.948 ns, hold +0.083 ns on run N's rebuild) | `signoff run signoff/beam.toml --record`, commit 1ba690e (bench with the corrected SRAM models), and again on run N's rebuild of the partition, whose flow and RTL are those of commit ca7ef89 |
-| top setup and hold, every mode, ss and ff, extracted | no negative slack | -1.039 ns setup (4 endpoints, func and bist, ss), hold +0.050 ns (run N: -1.147 ns, 50 endpoints) | `signoff run signoff/combiner.toml --record` on run P, flow of commit e3c7532 (`runs/combiner_route.rst`) |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS (setup +0.948 ns, hold +0.083 ns on run N's rebuild, the same on run R's) | `signoff run signoff/beam.toml --record`, commit 1ba690e (bench with the corrected SRAM models), and again on runs N's and R's rebuilds of the partition, whose flow and RTL are those of commit ca7ef89 |
+| top setup and hold, every mode, ss and ff, extracted | no negative slack | +0.246 setup at ss, hold +0.035 at ff (run P: -1.039 ns, 4 endpoints) | `signoff run signoff/combiner.toml --record` on run S, flow of commit 4ef9f7f (`runs/combiner_route.rst`) |
 | top static IR drop | 2% | passes | same run |
-| flat timing across both levels | no negative slack | -1.039 ns setup at ss (func, bist), hold +0.049 ns at ff; partition boundary setup +0.622 ns, hold +0.381 ns; shift passes | `make flat-timing`, routed databases of run P |
-| scan shift through every chain | every chain | 56 chains pass (6 in the partition, 50 at the top, 138 to 556 flops) | `make scan-shift`, routed netlists of run P |
+| flat timing across both levels | no negative slack | +0.246 ns setup at ss (func, bist), hold +0.035 ns at ff; partition boundary setup +2.212 ns, hold +0.287 ns; shift passes | `make flat-timing`, routed databases of run S |
+| scan shift through every chain | every chain | 56 chains pass (6 in the partition, 50 at the top, 138 to 556 flops) | `make scan-shift`, routed netlists of run S |
 | no control output unknown after reset | none | 0 of 52 bits | `make four-state`, commit c1bfba5 |
-| idle power in a downlink slot | 15% of full load | 2.76% (3.692 mW against 133.818 mW, typical corner) on the routed netlists with parasitics; run L, before the new gates, 15.27% | `make idle-power IDLE_POWER_STAGE=final`, run P |
-| SRAM read data at ss, clock-to-output x2.1 (review R13) | no negative slack | +2.740 ns, 320 paths | `make sram-capture`, run P |
-| coverage, lines and branches | 90% | passes at both levels | `signoff run` of run N (partition) and run P (top) |
-| top's own cells (size check) | 210,000 (1.5 x the locked 140,000) | 76,349 at synthesis | `signoff run signoff/combiner.toml`, run P |
+| idle power in a downlink slot | 15% of full load | 2.93% (3.925 mW against 134.174 mW, typical corner) on the routed netlists with parasitics; run L, before the new gates, 15.27% | `make idle-power IDLE_POWER_STAGE=final`, run S |
+| SRAM read data at ss, clock-to-output x2.1 (review R13) | no negative slack | +2.594 ns, 320 paths | `make sram-capture`, run S |
+| coverage, lines and branches | 90% | passes at both levels | `signoff run` of run R's partition and run S's top |
+| top's own cells (size check) | 210,000 (1.5 x the locked 140,000) | 76,349 at synthesis | `signoff run signoff/combiner.toml`, run S |
 
 ## Documents
 
@@ -90,28 +92,26 @@ check. It ends with a line `N passed, M failed`.
 
 ## Status
 
-Figures come from the runs and commits that the table names. Run N was
-built by the flow of commit 18310cd on the RTL of commit 9207d7f, from an
-empty build folder. Run O routed run N's global route again with the ECO
-stage of commit 3ce0559, and run P with the stage of commit e3c7532 (the
-dont-use list of 7e64bd2, clock leaf copies at most 100 um from their
-drivers). Run P's top is the one signed, with run N's partition.
+Figures come from the runs and commits that the table names. Run S's top
+is the one signed, with the partition of run R's rebuild (its flow and RTL
+those of commit ca7ef89, figures equal to run N's). Its stages were run one
+after another from committed files, not by one `make signoff`: synthesis
+and floorplan in run R (commit a1c1f02, whose files for those stages are
+unchanged at the head), placement, clock tree and global route in run R's
+trial RG4 (the flow of commit 3678326), detailed routing and the ECO stage
+in run S, then the fill stage of commit 4ef9f7f, which lays every signal
+wire again (`runs/combiner_route.rst`, runs R and S). The head's flow is
+commit 4ef9f7f's.
 
-The flow at the head of main differs from run P's in the ECO stage
-(commits 935da64 to 2b890f1: each extraction estimates every net before the
-extracted wires are read, two repair rounds) and, since run R, in
-placement and the clock tree: routability-driven global placement with the
-density capped at 0.55, a clock buffer beside each SRAM clock pin, and no
-non-default rule on the tree's root nets in global routing. Run Q routed
-run N's global route again with the new ECO stage, with detoured repair
-buffers also removed, and stopped with signal 11 in its first repair
-round's routing; the removal is now off. Run R rebuilt run N's flow from
-an empty build folder on a new machine (same global route as run N), and
-its trials read the head's placement and clock changes at global route
-(trial RG4): 141 detoured nets against 220, 11 slew pins against 424,
-setup +0.185 ns against +0.233 ns (`runs/combiner_route.rst`, runs Q and
-R). The flow at the head has not been routed in detail; the figures below
-are run P's.
+What run S changed against run P: the routability placement of run R took
+the detoured nets that made run P's setup and slew misses (220 nets over
+500 um and 1.5 times their tree, 44 over 2,000 um of guides in run N's
+global route; 141 and 2 in RG4). Detailed routing took 51 minutes against
+147 and the ECO stage met setup and hold on its extracted wires (+0.178 ns
+and +0.033 ns). The ECO stage's extractions dropped the router's
+minimum-area patches (1,644 markers at the first sign-off of run S, router
+check and DRC); the fill stage now routes every signal net again on its
+guides in a session with no extraction.
 
 Closed:
 
@@ -125,12 +125,13 @@ Closed:
   mutants (top 28 of 30, partition 29 of 30), coverage, equivalence and the
   four-state check pass.
 - The partition from RTL to GDS, with SIGNOFF PASS.
-- The top from RTL to GDS by `make` (run N; run P routes its global route
-  again with the ECO stage), with a full sign-off run recorded on run P
-  (SIGNOFF OPEN): LVS, DRC, routing, IR drop, crossings, all 24 gate-level
-  runs, mutants, equivalence and coverage pass, and no capacitance pin
-  fails.
-- Idle power: 2.76% on run P's routed netlists (limit 15%).
+- The top from RTL to GDS (run S), with a full sign-off run recorded:
+  setup and hold in every mode and corner, port-register skew, LVS, DRC,
+  the router's check, IR drop, crossings, all 24 gate-level runs, mutants,
+  equivalence and coverage pass, and no capacitance pin fails.
+- Flat timing across both levels (func, shift and bist at ss and ff)
+  passes on run S, for the first time.
+- Idle power: 2.93% on run S's routed netlists (limit 15%).
 - Scan shift (all 56 chains), the SRAM half-cycle read check and the
   four-state check pass; `make handoff` writes both levels' views.
 - Each own check (scan shift, flat timing, four-state, idle power, SRAM
@@ -138,57 +139,33 @@ Closed:
   top's sign-off configuration and was seen failing with it on run L's
   build.
 
-Open. Each row of `signoff/pending`, with its figure and cause (run P's
-sign-off; runs N and O for comparison):
+Open. Each row of `signoff/pending`, with its figure and cause (run S's
+sign-off; run P for comparison):
 
 | row | figure | cause |
 |---|---|---|
-| `combiner:slack:setup/*` | -1.039 ns at ss in func and bist, 4 endpoints, TNS -2.318 ns (run N: -1.147 ns, 50, -28.4; run O: -1.076 ns, 4, -2.39) | global routing takes nets round the full spine. The worst path (`u_qr.rotation[1].u_cell.issue_slot[0]` to `b_0[7]`) runs through `net26363`, whose buffer the flow's global-route repair placed 550 um north of its driver and loads on 5,037 um of guides; the a221oi at its end takes 2.68 ns. The ECO stage's repair cannot shorten a route. |
-| `combiner:electrical:slew/*` | 563 pins over 1 ns at ss (179 at tt, 112 at ff), worst 3.34 ns (run N: 647, 273, 146) | the same detoured nets (net16191: 373 um of guides before the last diode round, 2,836 um after) |
-| `combiner:antenna` | 5 nets (run N 148) | the ECO stage puts diodes on the routed wires with every cell held and one round after its repair (21 nets left then, 132 diodes); which pass laid out the 5 that remain was not read |
-| `combiner:clocks:port_skew/*` | 0.703 ns about the mean arrival at ss, 5 of 235 over (limit 0.5; run N 0.550; run O 1.081) | the ECO stage's copies of slow `clk_regs` leaf drivers, now at most 100 um from their drivers, still load the level above and put the register file's staging registers, which end scan chains, late. Attempts in runs M, N, O and P |
-| `combiner:clocks:slew/*` | 187.6 ps at tt on 48 pins (limit 150; run N 221 ps on 235; run O 190 ps on 51) | the pins left sit on leaves whose copies did not shorten their wires enough. Attempts in runs M, N, O and P |
+| `combiner:antenna` | 1 net (`_009906_` on met2, ratio 577.57 against 400; run P 5) | the ECO stage's rounds left none; the fill stage, which lays every wire again, left 77 nets that its two diode rounds took to 1 |
+| `combiner:electrical:slew/*` | 20 pins over 1 ns at ss, worst 1.341 ns (run P 563) | three buffer-input nets: the `clk` port's net from the pin at (1,080, 0) um to the root buffer at (1,826, 808) um, which the tree builder put about 750 um east of the channel above which the specification places the root, driven by the port's driving cell; `net26839` (573 um, 1.037 ns); the memory clock's macro-tree net to five SRAM clock buffers over 1,223 x 1,632 um (1.024 ns). Attempts in runs L to S |
+| `combiner:clocks:slew/*` | 237.9 ps at tt on 21 of 14,030 pins (limit 150; run P 187.6 ps on 48) | read on the database of run S's first sign-off: one ECO leaf copy 100 um from its driver with its group 339 um away (third-stage capture registers), five clock gates' clock pins on long delay-buffer nets because the gates do not stand beside the root, and three small leaves over 300 to 530 um. Attempts in runs M, N, O, P and S |
 
-Run N (`runs/combiner_route.rst`) found where the detours come from. Each
-round of antenna diodes after the flow's repair moves cells and routes
-their nets again incrementally where the spine has no track left, and in
-run M nothing timed those routes (the estimate right after the diodes read
--0.650 ns and 3.35 ns of slew at place20812/A). The diodes now go in before
-the flow's global route, so that the flow's repair and its figures see the
-final routes (+0.233 ns at the end of global routing). 220 nets are still
-routed over 500 um and 1.5 times their pins' spanning tree, because the
-repair's own incremental routes meet the same full spine. Run N also moves
-the registers of the small clock trees (`clk`'s 193 free registers,
-`ring_clk`, `bist_clk`) to their nearest taps, which took the port-register
-skew from 0.684 to 0.550 ns and the clock slew from 748 to 221 ps.
-
-Flat timing across both levels gives the same setup miss (-1.039 ns at ss
-in func and bist on run P, -1.139 ns on run N) and fails; hold and shift
-pass.
-
-Run O (`runs/combiner_route.rst`) moved the ECO round into the detailed
-router's session (`flow/combiner/route_eco.tcl` from the detailed-route
-hook), since a new session's router misreads the routed wires (1.19 of
-2.07 million um of met1 read back). The stage extracts with via
-resistance, puts diodes on the routed wires with every cell held, removes
-the output gate's last delay buffer, copies the drivers of slow clock
-leaves, routes and extracts those changes, then repairs slew, capacitance,
-setup and hold and routes again, with one more antenna round. Both routing
-passes converged to no violation. The detours have now had four attempts
-(runs L to O): a resized cell's nets go back to the global router, which
-takes them round the same full spine, so setup and slew stay open. The
-next step is placement that leaves tracks in the spine above `u_beam3`,
-where the rotation cells' operand select and the factor copy sit. The
-copies of the `clk_regs` leaf drivers made the port-register skew worse.
-Run P keeps each copy within 100 um of its driver, which took the skew
-from 1.081 to 0.703 ns and left 48 clock pins over the slew limit; the
-copies' load on the level above still has to be balanced.
+The setup row (run P: -1.039 ns) and the port-skew row (run P: 0.703 ns)
+are removed: run S meets both (port skew at most 0.5 ns about the mean).
+The next steps are the root buffer above the channel with a buffer at the
+`clk` pin, a split of the memory clock's macro-tree net, the clock gates
+and their enable registers beside the root, and one more diode round in
+the fill stage; then one clean `make signoff`, which takes about six
+hours at the stage times of runs R and S.
 
 Other open items:
+
+- No release 1.0: the top is not signed off, and no single clean
+  `make signoff` and `signoff run --release` have been run on the head.
 
 - The clock gates and their enable registers are not placed beside the
   root as the specification places them: no flow step fixes them, and in
   run L the gates sat above their partitions, up to 880 um from the root.
+  In run S five gates' clock pins break the clock-slew limit on the long
+  delay-buffer nets that reach them (the clock-slew row).
 - A clock-stop assertion per gated domain in the top bench is not in: the
   bench may not reach inside the design, and no port shows a gate clock. A
   copy of the bench with it passes on the gated RTL and fails on the
@@ -204,9 +181,10 @@ Other open items:
   in the T1 cycle of beat 3, with the array idle, makes the snapshot decide
   an offer with the QR gate closed. The probe's copy of the test fails, and
   it is not kept in the test suite. C4 and C6 are resolved.
-- The release faults of flat timing and the floorplan check cannot be
-  accepted while both checks fail on a clean copy (the setup miss; the
-  top's `clk` chains of 555 or 556 flops, over the planning limit of 550).
+- The release fault of the floorplan check cannot be accepted while the
+  check fails on a clean copy (the top's `clk` chains of 555 or 556 flops,
+  over the planning limit of 550). Flat timing passes on run S, so its
+  fault can now be judged; it has not been planted on run S's build.
 - Mutant survivors. Top: a rotation cell's issue kind in `first_im`, which
   no pre-step reads; the broadcast drain constant, `en_broadcast` or
   `en_bist` stuck at 1 and `cb_gnt` stuck at 0 in the memory gate's request,
@@ -225,10 +203,11 @@ Other open items:
   the QR array's registers sit on both sides of the partition's north-east
   corner, which every net between the south-east quadrant and the spine must
   turn; the routability placement shortens them but leaves those tiles the
-  busiest.
+  busiest. In run S no setup path misses; the 20 slew pins left lie on
+  three nets, and whether any of their routes is detoured was not read.
 - The integration manual's tables come from run N (`make flat-boundary`,
-  `make scan-chain-tables`, `scripts/integration_tables.tcl`); run P's
-  timing figures are not yet in it.
+  `make scan-chain-tables`, `scripts/integration_tables.tcl`); run S's
+  figures are not yet in it.
 - The SRAMs have a typical timing view only; their ss and ff timing is an
   estimate.
 - `inv_sqrt` is instantiated twice (QR array and solver).
