@@ -21,7 +21,8 @@ floorplan in run R, placement to global route in run R's trial RG4, the
 rest in run S; not yet in one `make signoff`) is routed to GDS with
 DRC, LVS and the router's check clean. Its sign-off gives SIGNOFF FAIL on
 two pending rows that no longer match anything (setup and port-register
-skew now meet; the rows are removed at the commit that records it), and
+skew now meet; the rows are removed at the commit that records it; a run of
+those groups with the rows removed leaves only pending rows open), and
 three open rows: one antenna net, 20 slew pins on three buffer-input nets
 and clock slew at tt on 21 pins (see Status). Flat timing, scan shift, the
 SRAM read check, the four-state check and idle power (2.93%) pass on it.
