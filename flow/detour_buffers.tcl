@@ -3,16 +3,16 @@
 # loads (diodes left out). Lists the counts over 50, 100, 200, 300 and 500
 # um and the TOP farthest buffers.
 #
-#   ODB=.../5_2_route_pre_eco.odb openroad -no_init -exit flow/detour_buffers.tcl
+#   ODB=.../5_2_route.odb openroad -no_init -exit flow/detour_buffers.tcl
 #
-# The ECO stage removes such buffers on failing paths with the same
-# measure (route_eco::off_box in flow/combiner/route_eco.tcl).
+# The measure is route_eco::off_box (flow/combiner/route_eco.tcl); the
+# router-session ECO stage of runs Q to S could remove such buffers with it
+# (off in the end), and the ECO stage of run U on does not.
 
 set top [expr {[info exists ::env(TOP)] ? $::env(TOP) : 40}]
 read_db $::env(ODB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set ::env(ROUTE_ECO_DRY) 1
 source [file join [file dirname [info script]] combiner route_eco.tcl]
 
 set rows {}

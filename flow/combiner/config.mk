@@ -95,15 +95,18 @@ export POST_GLOBAL_ROUTE_TCL = $(COMBINER_FLOW)/post_global_route.tcl
 # the ECO stage below puts diodes on the routed wires with every placed
 # cell held, and routes only the nets that changed.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
-# The ECO stage on the routed wires, in the detailed router's own session
-# (flow/combiner/route_eco.tcl, run O on).
-export POST_DETAIL_ROUTE_TCL = $(COMBINER_FLOW)/post_detail_route.tcl
-# The ECO stage's extractions rewrite the wires and drop the router's
-# minimum-area patches (run S: 1,644 markers at sign-off, and DRT-1010 in a
-# new router session), so the fill stage's session lays every signal wire
-# again on the stored guides before the fillers
-# (flow/combiner/pre_fillcell.tcl).
-export PRE_FILLCELL_TCL = $(COMBINER_FLOW)/pre_fillcell.tcl
+# The ECO stage, after the fill stage has put in the fillers, in the
+# density-fill step's session, which only copies the database here
+# (flow/combiner/final_eco.tcl, run U). It reads its parasitics from
+# sessions of their own: until run S it ran in the detailed router's
+# session, whose extractions dropped the router's minimum-area patches
+# (run S: 1,644 markers at sign-off, and DRT-1010 in a new router session),
+# so the fill stage had to lay every signal wire again (40 minutes and more
+# diode rounds). The wires that the router writes read back right in a new
+# session with no extraction in it (runs Q and U).
+export POST_DENSITY_FILL_TCL = $(COMBINER_FLOW)/final_eco.tcl
+# The fill cells under a name that the density-fill step keeps.
+export ECO_FILL_CELLS = $(FILL_CELLS)
 
 # Run L, on the routed partition's abstract, ended global routing with an
 # overflow of 45 at the north-east corner of u_beam3, and of 13 after 50
