@@ -76,6 +76,8 @@ namespace eval final_eco {
     variable buffer_master sky130_fd_sc_hd__clkbuf_16
     variable data_master sky130_fd_sc_hd__buf_16
     variable data_span 200
+    variable hold_cell sky130_fd_sc_hd__clkdlybuf4s15_1
+    variable hold_setup_room 1.0
     variable slew_margin 20
     variable cap_margin 20
     # as the router-session stage of run S had them: in run U, with 0.05 and
@@ -617,6 +619,58 @@ proc final_eco::data_nets {block round} {
     return $mended
 }
 
+# --- hold endpoints that the repair reads as met ---------------------------
+
+# In runs U and U2 one scan-data endpoint (u_capture.t1_data[26]/SCD, fed
+# straight from u_snapshot.new_vector[10]) missed hold by 0.020 ns on the
+# extracted wires in every round, while repair_timing -hold, once it had
+# estimated the changed nets, read it as met (+0.042 ns) and left it. The
+# endpoints that miss hold on the extracted wires are read before the
+# repair, and each one with at least hold_setup_room of setup slack gets a
+# delay cell right ahead of its pin after it.
+proc final_eco::hold_endpoints {} {
+    set ends {}
+    foreach path [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 200 -endpoint_path_count 1] {
+        lappend ends [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+    }
+    return $ends
+}
+
+proc final_eco::hold_delays {block ends round} {
+    variable hold_cell
+    variable hold_setup_room
+    set count 0
+    foreach end $ends {
+        lassign $end name slack
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            say "hold: no pin $name; left alone"
+            continue
+        }
+        set room [get_property $pin slack_max]
+        if {$room < $hold_setup_room} {
+            say [format "hold: %s misses by %.3f ns with %.3f ns of setup slack; left alone" $name [expr {-$slack}] $room]
+            continue
+        }
+        # the database keeps bus brackets escaped in names, which the
+        # timer's names do not show, so the pin is mapped, not looked up
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || $iterm eq ""} {
+            error "final_eco: no database pin for $name"
+        }
+        set tag ${round}_[incr count]
+        # made in the database, as the copies and repeaters are:
+        # insert_buffer stopped with EST-0104 in the stage's trial
+        set net [$iterm getNet]
+        set delayed [odb::dbNet_create $block final_eco_hold_net_$tag]
+        set cell [new_cell $block [[ord::get_db] findMaster $hold_cell] final_eco_hold_$tag $net $delayed [pin_xy $iterm]]
+        $iterm disconnect
+        $iterm connect $delayed
+        say [format "hold: %s misses by %.3f ns on the extracted wires; %s ahead of it" $name [expr {-$slack}] [$cell getName]]
+    }
+    return $count
+}
+
 # --- routing ---------------------------------------------------------------
 
 proc final_eco::route_args {} {
@@ -720,12 +774,14 @@ proc final_eco::run {} {
             say "repair round $round: nothing to repair"
             break
         }
+        set ends [hold_endpoints]
         set state [route_eco::snapshot $block]
         global_route -start_incremental
         repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
         say "repair round $round: [data_nets $block $round] data nets given a repeater"
         repair_timing -setup -setup_margin $setup_margin -verbose
         repair_timing -hold -hold_margin $hold_margin -verbose
+        say "repair round $round: [hold_delays $block $ends $round] delay cells on hold endpoints"
         report "repair round $round, before routing"
         finish_pass $block $state "repair round $round"
         orfs_write_db $pass_db
@@ -758,4 +814,7 @@ proc final_eco::run {} {
     say "6_1_fill.odb written"
 }
 
-final_eco::run
+# a trial script may source the procedures alone (FINAL_ECO_LIBRARY=1)
+if {!([info exists ::env(FINAL_ECO_LIBRARY)] && $::env(FINAL_ECO_LIBRARY))} {
+    final_eco::run
+}
