@@ -351,6 +351,13 @@ on ``clk`` and 1.827 ns at ss on ``ring_clk`` (flat timing of run N). Inside
 each partition its own tree adds 1.816 ns at ss (partition sign-off at commit
 1ba690e). The chip's clock tree must balance against these insertion delays.
 
+From run U on, the ``clk`` pin's only load is a ``clkbuf_16``
+(``final_eco_clk_buffer``) beside the pin, near (1,080, 23) um, which drives the
+root buffer and the first delay buffer of the register tree; before, the
+pin's driver drove 1,554 um of wire to them (1.341 ns of slew at ss with the
+SDC's buf_4 as the driving cell, run S). The insertion delays above are run
+N's and are not yet read again on the signed build.
+
 Clock gates
 ~~~~~~~~~~~
 

@@ -787,6 +787,16 @@ drew 0.16 mW. With the new gates the routed netlists of run M give 2.74% (3.646 
 against 133.01 mW), those of run N 2.46% (3.284 mW against 133.388 mW), and those of run P
 2.76% (3.692 mW against 133.818 mW).
 
+As built, the clock tree departs from this plan in two ways, both open. The
+``clk`` pin drives a ``clkbuf_16`` beside it (``final_eco_clk_buffer``),
+which drives the tree builder's root buffer and the first delay buffer of
+the register tree; the tree builder puts its root buffer in the spine at the
+centre of its sinks, about 750 um east of the channel. The placer puts each
+gate and enable register beside the registers that it serves, not beside
+the root, so the gates' clock pins hang on delay-buffer nets across the
+spine; the flow's ECO stage keeps each of them, like every clock pin,
+within reach of a clock buffer (Top routing, runs U and U2).
+
 Test
 ----
 

@@ -208,3 +208,23 @@ hold at the fast corner. The record of each run is beside this table.
      - 0 (router, all passes), router check clean, deck clean, LVS clean; 1 antenna net; first sign-off before the fill stage: 1,644 minimum-area markers
      - RG4's global route (flow of commit 3678326); fill stage of commit 4ef9f7f; 1,044,800 um2 of cells, 187.71 mW
      - ``combiner_route.rst``
+   * - top ECO stage after the fill stage, run U
+     - combiner
+     - GDS, sign-off (recorded, superseded by U2)
+     - +0.052
+     - 0
+     - -0.020 (1 endpoint)
+     - 0
+     - 0 (router check clean), deck clean, LVS clean; no antenna net; 9 slew pins on one net
+     - run S's detailed route before its ECO stage; ECO stage after the fill stage (first form, margins 0.05 / 0.02)
+     - ``combiner_route.rst``
+   * - top ECO stage after the fill stage, run U2
+     - combiner
+     - GDS, sign-off (recorded)
+     - +0.339
+     - 0
+     - -0.021 (1 endpoint)
+     - 0
+     - 0 (router check clean), deck clean, LVS clean; no antenna net; no slew pin over
+     - run S's detailed route before its ECO stage; ECO stage of commit fdf48b3; 1,045,197 um2 of cells, 187.53 mW
+     - ``combiner_route.rst``

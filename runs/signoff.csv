@@ -30,17 +30,17 @@ combiner,bench_qr_interval_cycles,340
 combiner,bench_rotation_cells,2
 combiner,bench_uplink_window_end_ns,1.57819e+06
 combiner,bench_uplink_window_start_ns,1.50684e+06
-combiner,cell_area_um2,1.04482e+06
+combiner,cell_area_um2,1.0452e+06
 combiner,core_area_um2,5.90965e+06
 combiner,die_area_um2,6.125e+06
-combiner,excepted_endpoints,6506
+combiner,excepted_endpoints,6504
 combiner,exceptions,19
-combiner,hold_slack_ns,0.035134
+combiner,hold_slack_ns,-0.021108
 combiner,max_delays_ns,103.02
 combiner,period_ns,13.02
-combiner,power_mw,187.707
+combiner,power_mw,187.535
 combiner,qr_interval_cell_cycles,680
-combiner,setup_slack_ns,0.24577
+combiner,setup_slack_ns,0.338767
 combiner,synth_cells,76349
-combiner,timed_endpoints,114851
-combiner,wire_length_um,5.98786e+06
+combiner,timed_endpoints,114850
+combiner,wire_length_um,5.98214e+06

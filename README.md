@@ -9,24 +9,22 @@ interference covariance, a triangular solver that turns each beam's steering
 vector into MVDR weights once per symbol, the codebook and weights SRAMs,
 memory BIST, scan and a register ring.
 
-![routed top, run S](runs/combiner_routed.png)
+![routed top, run U2](runs/combiner_routed.png)
 
 The design is not signed off. The `beam` partition is routed and gives
 SIGNOFF PASS (commit 1ba690e; again at commit 232b94b on the gated top
 RTL, which its bench includes, and again, with the same figures, on run
-R's rebuild from an empty build folder). The top (run S: the RTL of commit
+R's rebuild from an empty build folder). The top (run U2: the RTL of commit
 9207d7f, which added five clock gates after the freeze for the idle-power
-miss of run L, built stage by stage by the flow of commit 4ef9f7f: synthesis and
-floorplan in run R, placement to global route in run R's trial RG4, the
-rest in run S; not yet in one `make signoff`) is routed to GDS with
-DRC, LVS and the router's check clean. Its sign-off gives SIGNOFF FAIL on
-two pending rows that no longer match anything (setup and port-register
-skew now meet; the rows are removed at the commit that records it; a run of
-those groups with the rows removed leaves only pending rows open), and
-three open rows: one antenna net, 20 slew pins on three buffer-input nets
-and clock slew at tt on 21 pins (see Status). Flat timing, scan shift, the
-SRAM read check, the four-state check and idle power (2.93%) pass on it.
-The partition outline is 500 x 617.44 um, the die 3,500 x 1,750 um.
+miss of run L; synthesis to detailed routing as in run S, then the ECO
+stage of commit fdf48b3, which now runs once after the fill stage; not yet
+in one `make signoff`) is routed to GDS and gives SIGNOFF OPEN: every check
+passes (DRC, LVS, the router's check, antennas, slew, clock slew and
+port-register skew among them) except hold at ff on one endpoint, by
+0.021 ns, which is listed in `signoff/pending`. Flat timing fails on that
+endpoint alone; scan shift, the SRAM read check, the four-state check and
+idle power (2.82%) pass. The partition outline is 500 x 617.44 um, the die
+3,500 x 1,750 um.
 
 ## Targets and results
 
@@ -39,15 +37,15 @@ The partition outline is 500 x 617.44 um, the die 3,500 x 1,750 um.
 | partition setup and hold, every mode, ss, tt and ff, extracted | no negative slack | +0.95 ns setup, +0.08 ns hold | `signoff run signoff/beam.toml`, commit 5c6d6b9 (`runs/beam_route.rst`) |
 | partition static IR drop | 1% | 0.006% | same run |
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS (setup +0.948 ns, hold +0.083 ns on run N's rebuild, the same on run R's) | `signoff run signoff/beam.toml --record`, commit 1ba690e (bench with the corrected SRAM models), and again on runs N's and R's rebuilds of the partition, whose flow and RTL are those of commit ca7ef89 |
-| top setup and hold, every mode, ss and ff, extracted | no negative slack | +0.246 setup at ss, hold +0.035 at ff (run P: -1.039 ns, 4 endpoints) | `signoff run signoff/combiner.toml --record` on run S, flow of commit 4ef9f7f (`runs/combiner_route.rst`) |
+| top setup and hold, every mode, ss and ff, extracted | no negative slack | setup +0.339 ns at ss; hold -0.021 ns at ff on 1 of 36,765 endpoints (open; run S: +0.246, +0.035) | `signoff run signoff/combiner.toml --record` on run U2, ECO stage of commit fdf48b3 (`runs/combiner_route.rst`) |
 | top static IR drop | 2% | passes | same run |
-| flat timing across both levels | no negative slack | +0.246 ns setup at ss (func, bist), hold +0.035 ns at ff; partition boundary setup +2.212 ns, hold +0.287 ns; shift passes | `make flat-timing`, routed databases of run S |
-| scan shift through every chain | every chain | 56 chains pass (6 in the partition, 50 at the top, 138 to 556 flops) | `make scan-shift`, routed netlists of run S |
+| flat timing across both levels | no negative slack | setup +0.339 ns at ss (func, bist); hold -0.023 ns at ff on the same endpoint (fails); partition boundary setup +2.318 ns, hold +0.261 ns; shift setup passes | `make flat-timing`, routed databases of run U2 |
+| scan shift through every chain | every chain | 56 chains pass (6 in the partition, 50 at the top, 138 to 556 flops) | `make scan-shift`, routed netlists of run U2 |
 | no control output unknown after reset | none | 0 of 52 bits | `make four-state`, commit c1bfba5 |
-| idle power in a downlink slot | 15% of full load | 2.93% (3.925 mW against 134.174 mW, typical corner) on the routed netlists with parasitics; run L, before the new gates, 15.27% | `make idle-power IDLE_POWER_STAGE=final`, run S |
-| SRAM read data at ss, clock-to-output x2.1 (review R13) | no negative slack | +2.594 ns, 320 paths | `make sram-capture`, run S |
-| coverage, lines and branches | 90% | passes at both levels | `signoff run` of run R's partition and run S's top |
-| top's own cells (size check) | 210,000 (1.5 x the locked 140,000) | 76,349 at synthesis | `signoff run signoff/combiner.toml`, run S |
+| idle power in a downlink slot | 15% of full load | 2.82% (3.786 mW against 134.153 mW, typical corner) on the routed netlists with parasitics; run L, before the new gates, 15.27% | `make idle-power IDLE_POWER_STAGE=final`, run U2 |
+| SRAM read data at ss, clock-to-output x2.1 (review R13) | no negative slack | +2.156 ns, 320 paths | `make sram-capture`, run U2 |
+| coverage, lines and branches | 90% | passes at both levels | `signoff run` of run R's partition and run U2's top |
+| top's own cells (size check) | 210,000 (1.5 x the locked 140,000) | 76,349 at synthesis | `signoff run signoff/combiner.toml`, run U2 |
 
 ## Documents
 
@@ -93,26 +91,30 @@ check. It ends with a line `N passed, M failed`.
 
 ## Status
 
-Figures come from the runs and commits that the table names. Run S's top
+Figures come from the runs and commits that the table names. Run U2's top
 is the one signed, with the partition of run R's rebuild (its flow and RTL
 those of commit ca7ef89, figures equal to run N's). Its stages were run one
 after another from committed files, not by one `make signoff`: synthesis
 and floorplan in run R (commit a1c1f02, whose files for those stages are
 unchanged at the head), placement, clock tree and global route in run R's
-trial RG4 (the flow of commit 3678326), detailed routing and the ECO stage
-in run S, then the fill stage of commit 4ef9f7f, which lays every signal
-wire again (`runs/combiner_route.rst`, runs R and S). The head's flow is
-commit 4ef9f7f's.
+trial RG4 (the flow of commit 3678326), detailed routing in run S (the
+router's database before run S's ECO stage), then the fill stage's fillers
+and the ECO stage of commit fdf48b3 in run U2 (`runs/combiner_route.rst`,
+runs R, S, T, U and U2). The head's flow is commit 8cfcd9e's, which adds
+one step to the ECO stage that only trial H has run (below).
 
-What run S changed against run P: the routability placement of run R took
-the detoured nets that made run P's setup and slew misses (220 nets over
-500 um and 1.5 times their tree, 44 over 2,000 um of guides in run N's
-global route; 141 and 2 in RG4). Detailed routing took 51 minutes against
-147 and the ECO stage met setup and hold on its extracted wires (+0.178 ns
-and +0.033 ns). The ECO stage's extractions dropped the router's
-minimum-area patches (1,644 markers at the first sign-off of run S, router
-check and DRC); the fill stage now routes every signal net again on its
-guides in a session with no extraction.
+What changed against run S: the ECO stage no longer runs in the detailed
+router's session, where its extractions dropped the router's patches, and
+the fill stage no longer lays every wire again. It runs once after the
+fill stage and reads each pass's parasitics from an extraction in a session
+of its own. Its clock passes put a clock buffer beside the `clk` pin, take
+the diodes that earlier copies left on clock nets, and move or copy the
+drivers of clock nets whose clock pins sit far from them (no new stage),
+or give buffer-input nets a repeater; a data net that `repair_design`
+leaves slow gets a repeater too. Against run S: slew pins 20 to 0, clock
+slew at tt 237.9 to 132.35 ps at worst, port-register skew 0.498 to 0.409 ns,
+antenna nets 1 to 0, setup +0.246 to +0.339 ns; hold went from +0.035 to
+-0.021 ns on one endpoint.
 
 Closed:
 
@@ -126,13 +128,12 @@ Closed:
   mutants (top 28 of 30, partition 29 of 30), coverage, equivalence and the
   four-state check pass.
 - The partition from RTL to GDS, with SIGNOFF PASS.
-- The top from RTL to GDS (run S), with a full sign-off run recorded:
-  setup and hold in every mode and corner, port-register skew, LVS, DRC,
-  the router's check, IR drop, crossings, all 24 gate-level runs, mutants,
-  equivalence and coverage pass, and no capacitance pin fails.
-- Flat timing across both levels (func, shift and bist at ss and ff)
-  passes on run S, for the first time.
-- Idle power: 2.93% on run S's routed netlists (limit 15%).
+- The top from RTL to GDS (run U2), with a full sign-off run recorded:
+  setup in every mode and corner, antennas, slew and capacitance, clock
+  slew, port-register skew, LVS, DRC, the router's check, IR drop,
+  crossings, all 24 gate-level runs, mutants, equivalence and coverage
+  pass.
+- Idle power: 2.82% on run U2's routed netlists (limit 15%).
 - Scan shift (all 56 chains), the SRAM half-cycle read check and the
   four-state check pass; `make handoff` writes both levels' views.
 - Each own check (scan shift, flat timing, four-state, idle power, SRAM
@@ -140,22 +141,18 @@ Closed:
   top's sign-off configuration and was seen failing with it on run L's
   build.
 
-Open. Each row of `signoff/pending`, with its figure and cause (run S's
-sign-off; run P for comparison):
+Open. Each row of `signoff/pending`, with its figure and cause (run U2's
+sign-off):
 
 | row | figure | cause |
 |---|---|---|
-| `combiner:antenna` | 1 net (`_009906_` on met2, ratio 577.57 against 400; run P 5) | the ECO stage's rounds left none; the fill stage, which lays every wire again, left 77 nets that its two diode rounds took to 1 |
-| `combiner:electrical:slew/*` | 20 pins over 1 ns at ss, worst 1.341 ns (run P 563) | three buffer-input nets: the `clk` port's net from the pin at (1,080, 0) um to the root buffer at (1,826, 808) um, which the tree builder put about 750 um east of the channel above which the specification places the root, driven by the port's driving cell; `net26839` (573 um, 1.037 ns); the memory clock's macro-tree net to five SRAM clock buffers over 1,223 x 1,632 um (1.024 ns). Attempts in runs L to S |
-| `combiner:clocks:slew/*` | 237.9 ps at tt on 21 of 14,030 pins (limit 150; run P 187.6 ps on 48) | read on the database of run S's first sign-off: one ECO leaf copy 100 um from its driver with its group 339 um away (third-stage capture registers), five clock gates' clock pins on long delay-buffer nets because the gates do not stand beside the root, and three small leaves over 300 to 530 um. Attempts in runs M, N, O, P and S |
+| `combiner:slack:hold/*` | -0.0211 ns at ff, 1 of 36,765 endpoints, in func, shift and bist (run U -0.0198 ns) | `u_snapshot.new_vector[10]` straight into the scan-data pin `u_capture.t1_data[26]/SCD`, on the third-stage capture registers' clock leaf, which the ECO stage's clock passes changed; `repair_timing -hold` read it as met once it had estimated the changed nets, and left it. The head's stage puts a delay cell ahead of each endpoint that misses on the extracted wires: trial H on run U2's database gave +0.050 ns hold and +0.339 ns setup, but no whole run has used it |
 
-The setup row (run P: -1.039 ns) and the port-skew row (run P: 0.703 ns)
-are removed: run S meets both (port skew at most 0.5 ns about the mean).
-The next steps are the root buffer above the channel with a buffer at the
-`clk` pin, a split of the memory clock's macro-tree net, the clock gates
-and their enable registers beside the root, and one more diode round in
-the fill stage; then one clean `make signoff`, which takes about six
-hours at the stage times of runs R and S.
+The antenna, slew and clock-slew rows of run S are removed: run U2 meets
+them. The next step is one clean `make signoff` at the head, which now
+runs the partition's sign-off beside the top's flow and the own checks
+beside the top's sign-off; at the stage times of runs R, S and U it should
+take about five hours, against six before.
 
 Other open items:
 
@@ -164,9 +161,12 @@ Other open items:
 
 - The clock gates and their enable registers are not placed beside the
   root as the specification places them: no flow step fixes them, and in
-  run L the gates sat above their partitions, up to 880 um from the root.
-  In run S five gates' clock pins break the clock-slew limit on the long
-  delay-buffer nets that reach them (the clock-slew row).
+  run L the gates sat above their partitions, up to 880 um from the root;
+  the tree builder's root buffer stands about 750 um east of the channel.
+  In run S five gates' clock pins broke the clock-slew limit on the long
+  delay-buffer nets that reach them; in run U2 the ECO stage moves or
+  copies those drivers beside them, and clock slew passes
+  (`doc/spec.rst`, Clock gating).
 - A clock-stop assertion per gated domain in the top bench is not in: the
   bench may not reach inside the design, and no port shows a gate clock. A
   copy of the bench with it passes on the gated RTL and fails on the
@@ -184,8 +184,9 @@ Other open items:
   it is not kept in the test suite. C4 and C6 are resolved.
 - The release fault of the floorplan check cannot be accepted while the
   check fails on a clean copy (the top's `clk` chains of 555 or 556 flops,
-  over the planning limit of 550). Flat timing passes on run S, so its
-  fault can now be judged; it has not been planted on run S's build.
+  over the planning limit of 550). Flat timing passed on run S and fails
+  on run U2 on the one hold endpoint; its fault looks for a line that only
+  the fault brings, and it has not been planted on run S's or U2's build.
 - Mutant survivors. Top: a rotation cell's issue kind in `first_im`, which
   no pre-step reads; the broadcast drain constant, `en_broadcast` or
   `en_bist` stuck at 1 and `cb_gnt` stuck at 0 in the memory gate's request,
@@ -204,11 +205,13 @@ Other open items:
   the QR array's registers sit on both sides of the partition's north-east
   corner, which every net between the south-east quadrant and the spine must
   turn; the routability placement shortens them but leaves those tiles the
-  busiest. In run S no setup path misses; the 20 slew pins left lie on
-  three nets, and whether any of their routes is detoured was not read.
+  busiest. In runs S and U2 no setup path misses. In run U2 the ECO stage
+  gave nine long data nets a repeater (one of them `net26839`, routed over
+  1,622 um for a 573 um box); whether the other routes are detoured was
+  not read.
 - The integration manual's tables come from run N (`make flat-boundary`,
-  `make scan-chain-tables`, `scripts/integration_tables.tcl`); run S's
-  figures are not yet in it.
+  `make scan-chain-tables`, `scripts/integration_tables.tcl`); run U2's
+  figures are not yet in it. It names the buffer now beside the `clk` pin.
 - The SRAMs have a typical timing view only; their ss and ff timing is an
   estimate.
 - `inv_sqrt` is instantiated twice (QR array and solver).
