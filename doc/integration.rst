@@ -9,17 +9,17 @@ the SRAM row. The block has one core clock (``clk``, 76.8 MHz) and one ring
 clock (``ring_clk``, 20 MHz), a register ring for control and status, memory
 BIST reached through the ring, and full scan on 50 chains.
 
-Layout and timing figures come from run N, the routed top built by the flow
-of commit 18310cd from the RTL of commit 9207d7f, around the partition signed
-off at commit 1ba690e. Run N is routed to GDS with DRC and LVS clean, but its
-sign-off gives SIGNOFF OPEN, and the misses that matter to integration are
-listed at the end of this document. The pins, macros, clock gates and roots,
-boundary slacks, SRAM paths and scan chains below are all taken from run N,
-and each generated table is named with the command that wrote it. Commit
-9207d7f added five clock gates at the top (section Clocks). Run P, a later
-build, routes run N's global route again with an ECO stage after detailed
-routing. It keeps run N's pins, macros and scan chains, while its timing
-figures differ and are not yet in this document.
+Layout and timing figures come from run U2, the routed top signed with the
+partition of run R's rebuild (section Status of the README and the run
+record of the top's routing). Its RTL is that of commit 9207d7f; synthesis,
+placement, clock tree and routing were run stage by stage from committed
+files, and its ECO stage is that of commit fdf48b3. Run U2 is routed to GDS
+with DRC, LVS, antennas, slew, clock slew and port-register skew clean, and
+its sign-off gives SIGNOFF OPEN on one hold endpoint, listed at the end of
+this document. The pins, macros, clock gates and roots, boundary slacks,
+SRAM paths and scan chains below are all taken from run U2, and each
+generated table is named with the command that wrote it. Commit 9207d7f
+added five clock gates at the top (section Clocks).
 
 Ports, ring protocol and registers are specified in the interface document.
 
@@ -32,9 +32,10 @@ pin of the top is on the west, east or south edge, and the supply pins are the
 met5 straps at the west and east edges (section Power grid).
 
 The pin and macro tables are written by ``scripts/integration_tables.tcl``
-from run N's global-route database. Detailed routing moves no pin or macro.
+from run U2's final database. No stage after the floorplan moves a pin or
+a macro.
 
-.. list-table:: Top pins in run N (coordinates in um)
+.. list-table:: Top pins in run U2 (coordinates in um)
    :header-rows: 1
 
    * - ports
@@ -70,7 +71,7 @@ The ``clk`` and ``rst_n`` pins stand in the channel between ``u_beam1`` and
 Pins on met2 are 0.28 x 1.0 um and pins on met3 are 1.0 x 0.3 um, each on a
 routing track of its layer.
 
-.. list-table:: Macros in run N (lower-left and upper-right corners in um)
+.. list-table:: Macros in run U2 (lower-left and upper-right corners in um)
    :header-rows: 1
 
    * - instance
@@ -201,7 +202,7 @@ partition met these budgets with +0.948 ns setup at ss and +0.083 ns hold at
 ff, and its registers on port paths lay within 0.095 ns of their mean clock
 arrival at ss.
 
-The tables below give, for each placement in run N, the worst slack of the
+The tables below give, for each placement in run U2, the worst slack of the
 whole path through the partition's pins, from the top's launching register or
 port to the partition's capturing register or the reverse. They are written by
 ``make flat-boundary`` (``scripts/boundary_slack.tcl``), which times the routed
@@ -209,11 +210,11 @@ netlists and extracted parasitics of both levels that ``make flat-timing``
 uses, with the same constraints, and splits the boundary paths by instance and
 port group. The worst entry of each mode and corner must equal the flat-timing
 summary's worst boundary path over all four instances, or the command fails.
-In run N these are +0.961 ns setup at ss and +0.384 ns hold at ff. Setup is
+In run U2 these are +2.318 ns setup at ss and +0.261 ns hold at ff. Setup is
 worst at ss and hold at ff in every entry. The bist mode gives the func
 figures to the picosecond.
 
-.. list-table:: Boundary slack in func, setup at ss / hold at ff (ns), run N
+.. list-table:: Boundary slack in func, setup at ss / hold at ff (ns), run U2
    :header-rows: 1
 
    * - ports
@@ -222,37 +223,37 @@ figures to the picosecond.
      - ``u_beam2``
      - ``u_beam3``
    * - samples and swap marker
-     - 8.308 / 0.435
-     - 8.894 / 0.396
-     - 8.834 / 0.384
-     - 7.684 / 0.604
+     - 8.523 / 0.339
+     - 8.917 / 0.362
+     - 8.408 / 0.509
+     - 8.121 / 0.404
    * - weight load
-     - 4.853 / 0.450
-     - 7.936 / 0.405
-     - 8.453 / 0.447
-     - 6.557 / 0.674
+     - 4.703 / 0.400
+     - 7.613 / 0.261
+     - 8.240 / 0.409
+     - 7.862 / 0.298
    * - ``rst_n`` (recovery / removal)
-     - 3.602 / 1.496
-     - 4.163 / 1.330
-     - 4.596 / 1.165
-     - 5.256 / 0.945
+     - 4.066 / 1.432
+     - 4.663 / 1.260
+     - 5.473 / 1.007
+     - 5.632 / 0.887
    * - beam outputs
-     - 3.903 / 0.982
-     - 5.668 / 0.800
-     - 6.236 / 0.734
-     - 6.586 / 0.653
+     - 4.115 / 1.335
+     - 6.734 / 1.037
+     - 5.640 / 0.946
+     - 6.478 / 0.956
    * - ``scan_in``
-     - 0.961 / 1.652
-     - 1.985 / 1.217
-     - 2.633 / 1.251
-     - 3.146 / 0.805
+     - 2.740 / 1.327
+     - 2.990 / 1.310
+     - 4.167 / 0.922
+     - 4.632 / 0.724
    * - ``scan_out``
-     - 1.976 / 1.969
-     - 3.285 / 1.391
-     - 3.132 / 1.704
-     - 2.376 / 1.102
+     - 2.318 / 1.813
+     - 2.659 / 1.441
+     - 3.540 / 1.451
+     - 4.272 / 1.186
 
-.. list-table:: Boundary slack in shift, setup at ss / hold at ff (ns), run N
+.. list-table:: Boundary slack in shift, setup at ss / hold at ff (ns), run U2
    :header-rows: 1
 
    * - ports
@@ -261,56 +262,56 @@ figures to the picosecond.
      - ``u_beam2``
      - ``u_beam3``
    * - samples and swap marker
-     - 35.288 / 0.435
-     - 35.874 / 0.396
-     - 35.814 / 0.384
-     - 34.664 / 0.604
+     - 35.503 / 0.339
+     - 35.897 / 0.362
+     - 35.388 / 0.509
+     - 35.101 / 0.404
    * - weight load
-     - 31.833 / 0.450
-     - 34.916 / 0.405
-     - 35.433 / 0.447
-     - 33.537 / 0.674
+     - 31.683 / 0.400
+     - 34.593 / 0.261
+     - 35.220 / 0.409
+     - 34.842 / 0.298
    * - ``rst_n``
-     - 29.683 / not checked
-     - 30.263 / not checked
-     - 30.398 / not checked
-     - 31.050 / not checked
+     - 32.065 / not checked
+     - 32.620 / not checked
+     - 33.467 / not checked
+     - 33.445 / not checked
    * - beam outputs
-     - 30.883 / 0.982
-     - 32.648 / 0.800
-     - 33.216 / 0.734
-     - 33.566 / 0.653
+     - 31.095 / 1.335
+     - 33.714 / 1.037
+     - 32.620 / 0.946
+     - 33.458 / 0.956
    * - ``scan_in``
-     - 21.201 / 1.652
-     - 22.225 / 1.217
-     - 22.873 / 1.251
-     - 23.386 / 0.805
+     - 22.980 / 1.327
+     - 23.230 / 1.310
+     - 24.407 / 0.922
+     - 24.872 / 0.724
    * - ``scan_out``
-     - 22.216 / 1.969
-     - 23.525 / 1.391
-     - 23.372 / 1.704
-     - 22.616 / 1.102
+     - 22.558 / 1.813
+     - 22.899 / 1.441
+     - 23.780 / 1.451
+     - 24.512 / 1.186
 
 Every boundary path of every placement has positive slack in every mode at
-ss and ff. The lowest margins are at ``u_beam0``, the placement farthest from
-the solver and from the east edge, on its scan ports (+0.961 ns from
-``scan_in[5]``), its reset (+3.602 ns), its beam outputs (+3.903 ns) and its
-weight-load inputs (+4.853 ns) at ss. In shift, ``test_mode`` connects
+ss and ff. The lowest setup margins are at ``u_beam0``, the placement farthest
+from the solver and from the east edge, on its scan ports (+2.318 ns to
+``scan_out[2]``, +2.740 ns from ``scan_in``), its reset (+4.066 ns), its beam
+outputs (+4.115 ns) and its weight-load inputs (+4.703 ns) at ss. The lowest
+hold margin is +0.261 ns on the weight-load inputs of ``u_beam1`` at ff. In shift, ``test_mode`` connects
 ``rst_n`` straight to the pin, and the hold check from an asynchronous pin is
 not made.
 
-The 50 failing setup endpoints of run N at ss (-1.139 ns at worst in flat
-timing) all start and end in the QR array, so none of their paths crosses a
-partition pin or a port. The worst setup to an output port is +1.976 ns
-(``scan_out[5]``, from ``u_beam0``) in func at ss. Both figures come from
-``make flat-boundary``.
+Run U2 has no failing setup endpoint at ss. The worst setup to an output port
+is +2.318 ns (``scan_out[2]``, from ``u_beam0/load_valid_p1``) in func at ss,
+and the worst hold to an output port +0.226 ns (``beam_data[46]``) at ff.
+Both figures come from ``make flat-boundary``.
 
 Top port budgets
 ~~~~~~~~~~~~~~~~
 
 The top's own budgets are those of the specification, section Budgets. For
 the chip they count from the mean clock arrival at the block's registers,
-which in run N's sign-off is 5.926 ns after the ``clk`` pin and 1.828 ns after
+which in run U2's sign-off is 5.460 ns after the ``clk`` pin and 1.864 ns after
 the ``ring_clk`` pin at ss. The scan ports take a quarter of the core period
 (3.26 ns) in func and bist and 10 ns in shift, which leaves the rest of each
 partition chain's half-period budget to the wire across the top.
@@ -342,21 +343,44 @@ request and acknowledge handshake through two-stage synchronizers. Its paths
 carry a maximum delay of one core period (13.02 ns, or 40 ns in shift) and no
 hold check.
 
-In run N the root buffer of the ``clk`` tree (``clkbuf_0_clk``) stands at
-(1,847, 782) um in the spine, 767 um east of the ``clk`` pin, and the root of
-the ``ring_clk`` tree (``clkbuf_0_ring_clk``) at (2,558, 624) um, 352 um east
-of the ``ring_clk`` pin (``scripts/integration_tables.tcl``). The mean clock
-arrival at the registers of both levels is 5.969 ns at ss and 2.114 ns at ff
-on ``clk`` and 1.827 ns at ss on ``ring_clk`` (flat timing of run N). Inside
-each partition its own tree adds 1.816 ns at ss (partition sign-off at commit
-1ba690e). The chip's clock tree must balance against these insertion delays.
+The roots of the two trees are written by ``scripts/integration_tables.tcl``
+from run U2's final database:
+
+.. list-table:: Clock roots in run U2 (cell centers in um)
+   :header-rows: 1
+
+   * - instance
+     - master
+     - at
+     - port
+     - port at
+     - from the port
+   * - ``clkbuf_0_clk``
+     - ``sky130_fd_sc_hd__clkbuf_16``
+     - 1,830, 809
+     - ``clk``
+     - 1,080.31, 0.50
+     - 750 east, 809 north
+   * - ``clkbuf_0_ring_clk``
+     - ``sky130_fd_sc_hd__clkbuf_16``
+     - 2,607, 594
+     - ``ring_clk``
+     - 2,205.93, 0.50
+     - 401 east, 594 north
+
+The ``clk`` root stands in the spine, 750 um east of the ``clk`` pin, and the
+``ring_clk`` root 401 um east of the ``ring_clk`` pin. The mean clock arrival
+at the registers of both levels is 5.545 ns at ss and 2.019 ns at ff on
+``clk`` (flat timing of run U2), and at the top's registers 1.864 ns at ss on
+``ring_clk`` (run U2's sign-off). Inside each partition its own tree adds
+1.816 ns at ss (partition sign-off at commit 1ba690e). The chip's clock tree
+must balance against these insertion delays.
 
 From run U on, the ``clk`` pin's only load is a ``clkbuf_16``
 (``final_eco_clk_buffer``) beside the pin, near (1,080, 23) um, which drives the
 root buffer and the first delay buffer of the register tree; before, the
 pin's driver drove 1,554 um of wire to them (1.341 ns of slew at ss with the
-SDC's buf_4 as the driving cell, run S). The insertion delays above are run
-N's and are not yet read again on the signed build.
+SDC's buf_4 as the driving cell, run S).
 
 Clock gates
 ~~~~~~~~~~~
@@ -418,11 +442,10 @@ core register access.
 
 The specification places the gates beside the ``clk`` root above the channel
 between ``u_beam1`` and ``u_beam2``, with each enable register beside its
-gate. No flow script places them. The table gives where the placer put them
-in run N (``scripts/integration_tables.tcl`` on run N's global-route
-database, whose cells detailed routing does not move).
+gate. No flow script places them. The table gives where they stand in run U2
+(``scripts/integration_tables.tcl`` on run U2's final database).
 
-.. list-table:: Clock gates and enable registers in run N (cell centers in um)
+.. list-table:: Clock gates and enable registers in run U2 (cell centers in um)
    :header-rows: 1
 
    * - gate
@@ -432,77 +455,78 @@ database, whose cells detailed routing does not move).
      - gate to register
      - gate to clock root
    * - ``u_gate_beam0``
-     - 268, 665
-     - 579, 662
+     - 264, 649
+     - 267, 654
      - ``u_timing.en_beam[0]$_DFF_PN1_``
-     - 312
-     - 1,584
+     - 6
+     - 1,574
    * - ``u_gate_beam1``
-     - 759, 660
-     - 607, 660
+     - 586, 651
+     - 578, 665
      - ``u_timing.en_beam[1]$_DFF_PN1_``
-     - 151
-     - 1,096
+     - 16
+     - 1,255
    * - ``u_gate_beam2``
-     - 1,299, 673
-     - 1,308, 668
+     - 1,139, 690
+     - 1,132, 687
      - ``u_timing.en_beam[2]$_DFF_PN1_``
-     - 10
-     - 559
+     - 8
+     - 701
    * - ``u_gate_beam3``
-     - 1,792, 651
-     - 1,684, 670
+     - 1,738, 651
+     - 1,659, 657
      - ``u_timing.en_beam[3]$_DFF_PN1_``
-     - 110
-     - 142
+     - 79
+     - 183
    * - ``u_gate_bist``
-     - 1,948, 1,157
-     - 2,539, 991
+     - 1,971, 1,253
+     - 2,646, 1,166
      - ``u_timing.en_bist$_DFF_PN1_``
-     - 614
-     - 389
+     - 681
+     - 465
    * - ``u_gate_broadcast``
-     - 1,533, 719
-     - 2,543, 831
+     - 1,577, 798
+     - 2,594, 923
      - ``u_timing.en_broadcast$_DFF_PN1_``
-     - 1,016
-     - 321
+     - 1,025
+     - 254
    * - ``u_gate_memory``
-     - 1,753, 888
-     - 2,540, 978
+     - 1,755, 891
+     - 2,649, 981
      - ``u_timing.en_memory$_DFF_PN1_``
-     - 793
-     - 142
+     - 899
+     - 111
    * - ``u_gate_out``
-     - 3,451, 883
-     - 2,549, 782
+     - 3,452, 888
+     - 2,497, 668
      - ``u_timing.en_out$_DFF_PN1_``
-     - 908
-     - 1,607
+     - 980
+     - 1,623
    * - ``u_gate_qr``
-     - 1,780, 654
-     - 2,526, 964
+     - 1,670, 643
+     - 2,588, 970
      - ``u_timing.en_qr$_DFF_PN1_``
-     - 808
-     - 145
+     - 974
+     - 231
    * - ``u_gate_registers``
-     - 2,578, 1,089
-     - 2,531, 932
+     - 2,635, 1,125
+     - 2,586, 975
      - ``u_timing.en_registers$_DFF_PN1_``
-     - 165
-     - 793
+     - 157
+     - 864
    * - ``u_gate_solver``
-     - 2,982, 692
-     - 2,557, 932
+     - 2,997, 787
+     - 2,635, 978
      - ``u_timing.en_solver$_DFF_PN1_``
-     - 487
-     - 1,138
+     - 409
+     - 1,167
 
-The partition gates stand above their partitions' clock pins. Six of the
-gates stand over 300 um from their enable registers, and ``u_gate_out`` sits
-at the east edge beside its registers, 1,607 um from the clock root. In run N
-the gates' enable checks have +5.643 ns (``u_gate_qr``) to +9.074 ns of setup
-slack at ss in func (``make flat-boundary``).
+The partition gates stand above their partitions' clock pins, each within
+80 um of its enable register. Six of the other gates stand over 300 um from
+their enable registers, and ``u_gate_out`` sits at the east edge beside its
+registers, 1,623 um from the clock root. In run U2 the gates' enable checks
+have +5.550 ns (``u_gate_qr``) to +9.138 ns of setup slack at ss in func
+(``make flat-boundary``).
 
 Synchronizers and resets
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -600,7 +624,7 @@ Power grid
 
 The top's met5 straps pass over the SRAMs and the partitions and connect to
 their met4 supply pins. The chip feeds the block at both ends of every met5
-strap on the west and east die edges. Run N has 62 ``VDD`` straps at y = 48.96
+strap on the west and east die edges. Run U2 has 62 ``VDD`` straps at y = 48.96
 to 1,708.16 um and 63 ``VSS`` straps at y = 35.36 to 1,721.76 um, which gives
 124 ``VDD`` and 126 ``VSS`` feed points at x = 1.0 and 3,499.0 um. The IR-drop
 figures below assume an ideal supply at every one of them.
@@ -619,10 +643,11 @@ for the partition, because the drops of the two levels add.
      - source
    * - top
      - 2%
-     - 0.700% (12.6 mV)
-     - 0.684% (12.3 mV)
-     - over ``u_beam3`` at (1,893, 330) um
-     - run N sign-off
+     - 0.691% (12.4 mV)
+     - 0.672% (12.1 mV)
+     - ``VDD`` over ``u_beam2`` at (1,363, 330) um, ``VSS`` over ``u_beam3``
+       at (1,880, 330) um
+     - run U2 sign-off
    * - partition
      - 1%
      - 0.0057% (0.102 mV)
@@ -630,7 +655,7 @@ for the partition, because the drops of the two levels add.
      - clock buffers in the partition's north half
      - partition sign-off at commit 1ba690e
 
-The two levels together drop at most 0.71% of the supply. The top's analysis
+The two levels together drop at most 0.70% of the supply. The top's analysis
 takes each partition at the 18.59 mW of its own workload run and each SRAM at
 6 mW, and the partition's analysis takes ideal supplies at its 18 met4 pin
 shapes. The SRAM power is an estimate, so both IR-drop figures are estimates.
@@ -681,7 +706,7 @@ Port 1 of every macro is used only by BIST. The capture registers are
 ``capture0[31:0]`` and ``capture1[31:0]`` in each collar, without reset or
 enable. The BIST select of each collar is the register ``bist_sel``, one cycle
 behind the controller's select ``u_mbist.b_sel``. The top is synthesized flat,
-and in run N synthesis merged the five equal select registers into one,
+and in run U2 synthesis merged the five equal select registers into one,
 ``u_window0.bist_sel``, which drives all five collars.
 
 In test mode both chip selects are held off and the capture registers take an
@@ -709,50 +734,54 @@ ss and ff rests on that view with a 10% derate, so every SRAM figure here is an
 estimate. The macros drive read data after the falling edge of their clock,
 which leaves half a cycle to the capture register.
 
-.. list-table:: SRAM paths in run N, func and bist (ns)
+.. list-table:: SRAM paths in run U2, func and bist (ns)
    :header-rows: 1
 
    * - path
      - setup at ss
      - hold at ff
    * - read data to the capture registers
-     - +3.193 (``u_window2`` ``dout0``)
-     - +6.583
+     - +2.578 (``u_window2`` ``dout0``)
+     - +6.745
    * - into the macro pins
-     - +3.698 (``u_window0`` ``addr0``, from
-       ``u_mbist.depth[0].addr_q[7]$_DFF_PN0_``)
-     - +0.113 (``u_window2`` ``addr1``)
+     - +4.228 (``u_window2`` ``din0``, from
+       ``u_mbist.depth[0].addr_q[0]$_DFF_PN0_``)
+     - +0.077 (``u_weights`` ``din0``)
 
-Both rows are written by ``make flat-boundary`` from run N's flat-timing
-files. The read-data row is the SRAM figure of flat timing itself.
+Both rows are written by ``make flat-boundary`` from run U2's flat-timing
+files. The read-data row is the SRAM figure of flat timing itself. The
+input-hold figure is func's, from ``u_solver.wl_data[8]``; in bist the
+collars' select blocks that path, and the worst input hold at ff is +0.223 ns
+(``u_weights`` ``addr1[5]``, from ``u_mbist.depth[1].addr_q[5]``). The other
+figures are the same in both modes.
 
 Standard cells slow down about 2.1 times from typical to ss at 1.60 V and
 100 C, and the macro's view has no such corner. ``make sram-capture`` therefore
-times the read data of every macro into its capture registers on run N at ss
+times the read data of every macro into its capture registers on run U2 at ss
 with the macros' clock-to-output scaled by 2.1 in place of the derate. The
 typical clock-to-output on the falling edge is 0.383 to 0.529 ns for the
 512-word macro and 0.339 to 0.484 ns for the 256-word one.
 
-.. list-table:: Read data at ss with clock-to-output x2.1, run N (ns)
+.. list-table:: Read data at ss with clock-to-output x2.1, run U2 (ns)
    :header-rows: 1
 
    * - macro
      - worst slack
      - path
    * - ``u_window0``
-     - +3.723
+     - +2.640
      - ``dout1[4]`` to ``capture1[4]``
    * - ``u_window1``
-     - +3.950
-     - ``dout0[30]`` to ``capture0[30]``
-   * - ``u_window2``
-     - +2.732
+     - +3.487
      - ``dout0[28]`` to ``capture0[28]``
+   * - ``u_window2``
+     - +2.156
+     - ``dout0[25]`` to ``capture0[25]``
    * - ``u_codebook``
-     - +4.203
-     - ``dout0[22]`` to ``capture0[22]``
+     - +3.679
+     - ``dout1[7]`` to ``capture1[7]``
    * - ``u_weights``
-     - +3.016
+     - +2.624
      - ``dout0[30]`` to ``capture0[30]``
 
 All 320 read paths pass. The macros' input setup and hold times are typical
@@ -795,9 +824,10 @@ factor reinitialized. March data is left in every macro, so the codebook must
 be reloaded and ``WEIGHTS`` reads March data until new solves are written. The
 solver waits until ``CODEBOOK_VALID`` is written.
 
-The bist mode is the func mode with the collars' select held at 1. In run N it
-has the func figures at both corners, including the failing setup paths inside
-the QR array at ss.
+The bist mode is the func mode with the collars' select held at 1. In run U2
+it has the func figures at both corners except the SRAM input hold (section
+SRAM timing), including the one hold endpoint that fails at ff (section Open
+items).
 
 Scan
 ----
@@ -833,8 +863,9 @@ shift because no chain crosses between them. ``rst_n`` and ``ring_rst_n`` reset
 the registers directly in test mode and must be held high while shifting.
 
 The longest chain has 556 flops, so a load takes 556 shift cycles (22.24 us at
-25 MHz). In run N the shift mode has +10.028 ns setup at ss and +0.023 ns hold
-at ff over both levels (flat timing), and ``make scan-shift`` passes a pattern
+25 MHz). In run U2 the shift mode has +10.065 ns setup at ss over both levels
+(flat timing) and fails hold at ff by 0.023 ns on one endpoint (section Open
+items), and ``make scan-shift`` passes a pattern
 through all 56 chains of the routed netlists of both levels (656 shift cycles
 of 40 ns). No mode constrains the capture cycle, and the project generates no
 test patterns, so capture timing and fault coverage are not measured.
@@ -848,12 +879,12 @@ partition netlist, with the cell suffix that synthesis gives them.
 
 The chain tables of this section are written by ``make scan-chain-tables``
 (``scripts/scan_chain_tables.py``) from the chains that ``make scan-shift``
-traces through the routed netlists of both levels of run N. The command fails
+traces through the routed netlists of both levels of run U2. The command fails
 if a chain fails the shift test, if a partition chain does not pass straight
 through the top at its bits, or if a chain ends on a synchronizer's first
 stage.
 
-.. list-table:: Partition chains in run N
+.. list-table:: Partition chains in run U2
    :header-rows: 1
 
    * - chain
@@ -892,7 +923,7 @@ Bits 0 to 23 of the top's ``scan_in`` and ``scan_out`` pass straight through
 to the partitions. Bit 6n + k is chain k of ``u_beam<n>``, with the length,
 first and last register given above, under the instance name.
 
-.. list-table:: Partition chains at the top in run N
+.. list-table:: Partition chains at the top in run U2
    :header-rows: 1
 
    * - bits
@@ -915,7 +946,7 @@ Bits 24 to 49 are the top's own chains, stitched by placement in strips from
 west to east. Bits 24 to 48 hold the 13,892 ``clk`` flops of the top, reached
 through the clock gates, and bit 49 holds the 138 ``ring_clk`` flops.
 
-.. list-table:: Top chains in run N
+.. list-table:: Top chains in run U2
    :header-rows: 1
 
    * - bit
@@ -926,133 +957,133 @@ through the clock gates, and bit 49 holds the 138 ``ring_clk`` flops.
    * - 24
      - ``clk``
      - 555
-     - ``u_window0.capture1[23]$_SDFF_PP0_``
-     - ``u_window0.capture1[5]$_DFF_P_``
+     - ``u_window0.capture0[14]$_DFF_P_``
+     - ``u_window0.capture1[11]$_SDFF_PP0_``
    * - 25
      - ``clk``
      - 556
-     - ``u_window0.capture1[16]$_SDFF_PP0_``
-     - ``u_window0.capture1[22]$_SDFF_PP0_``
+     - ``u_window0.capture1[9]$_SDFF_PP0_``
+     - ``u_window0.capture1[7]$_DFF_P_``
    * - 26
      - ``clk``
      - 556
-     - ``u_window0.capture1[26]$_SDFF_PP0_``
-     - ``u_window1.capture1[5]$_DFF_P_``
+     - ``u_qr.buffer_new[1][86]$_DFFE_PP_``
+     - ``u_window0.capture1[16]$_SDFF_PP0_``
    * - 27
      - ``clk``
      - 555
-     - ``u_window1.capture1[12]$_SDFF_PP0_``
-     - ``u_window1.capture1[19]$_SDFF_PP0_``
+     - ``u_window0.capture1[28]$_SDFF_PP0_``
+     - ``u_window0.capture1[26]$_SDFF_PP0_``
    * - 28
      - ``clk``
      - 556
-     - ``u_window1.capture1[20]$_SDFF_PP0_``
-     - ``u_window1.capture1[30]$_SDFF_PP0_``
+     - ``u_window1.capture1[0]$_DFF_P_``
+     - ``u_window1.capture1[12]$_SDFF_PP0_``
    * - 29
      - ``clk``
      - 556
-     - ``u_window2.capture0[7]$_DFF_P_``
-     - ``u_window2.capture1[7]$_DFF_P_``
+     - ``u_window1.capture1[28]$_SDFF_PP0_``
+     - ``u_window1.capture1[30]$_SDFF_PP0_``
    * - 30
      - ``clk``
      - 555
-     - ``u_window2.capture1[26]$_SDFF_PP0_``
-     - ``u_window2.capture1[5]$_DFF_P_``
+     - ``u_window1.capture1[23]$_SDFF_PP0_``
+     - ``u_window2.capture1[13]$_SDFF_PP0_``
    * - 31
      - ``clk``
      - 556
+     - ``u_window2.capture1[4]$_DFF_P_``
      - ``u_window2.capture1[28]$_SDFF_PP0_``
-     - ``u_qr.copy_factor[5][28]$_DFFE_PP_``
    * - 32
      - ``clk``
      - 556
-     - ``u_qr.rotation[0].u_cell.row[0].present.element[4].stored.value[22]$_SDFFE_PP0P_``
-     - ``u_qr.copy_factor[19][28]$_DFFE_PP_``
+     - ``u_qr.copy_factor[6][28]$_DFFE_PP_``
+     - ``u_qr.copy_factor[10][29]$_DFFE_PP_``
    * - 33
      - ``clk``
      - 555
-     - ``u_qr.copy_factor[19][27]$_DFFE_PP_``
-     - ``u_qr.copy_factor[8][28]$_DFFE_PP_``
+     - ``u_qr.copy_factor[35][29]$_DFFE_PP_``
+     - ``u_qr.rotation[1].u_cell.row[0].present.element[5].stored.value[29]$_SDFFE_PP0P_``
    * - 34
      - ``clk``
      - 556
-     - ``u_qr.copy_factor[22][27]$_DFFE_PP_``
-     - ``u_qr.rotation[1].u_cell.row[0].present.element[4].stored.value[27]$_SDFFE_PP0P_``
+     - ``u_qr.rotation[1].u_cell.row[0].present.element[5].stored.value[27]$_SDFFE_PP0P_``
+     - ``u_qr.rotation[1].u_cell.row[0].present.element[4].stored.value[29]$_SDFFE_PP0P_``
    * - 35
      - ``clk``
      - 556
-     - ``u_qr.rotation[1].u_cell.row[0].present.element[4].stored.value[22]$_SDFFE_PP0P_``
-     - ``u_qr.rotation[1].u_cell.row[2].present.element[5].stored.value[27]$_SDFFE_PP0P_``
+     - ``u_qr.rotation[1].u_cell.row[0].present.element[5].stored.value[28]$_SDFFE_PP0P_``
+     - ``u_mbist.depth[0].addr_q[4]$_DFF_PN0_``
    * - 36
      - ``clk``
      - 555
-     - ``u_qr.rotation[1].u_cell.row[2].present.element[6].stored.value[27]$_SDFFE_PP0P_``
-     - ``u_mbist.depth[0].addr_q[3]$_DFF_PN0_``
+     - ``u_snapshot.win_addr[6]$_DFFE_PN0P_``
+     - ``u_qr.rotation[0].u_cell.group[0]$_DFFE_PN0N_``
    * - 37
      - ``clk``
      - 556
-     - ``u_mbist.depth[0].address[2]$_DFFE_PN0P_``
-     - ``u_reg_file.staging[6][17]$_DFFE_PP_``
+     - ``u_qr.rotation[1].u_cell.groups_done$_DFFE_PN1P_``
+     - ``u_qr.buffer_state[0][0]$_DFF_PN0_``
    * - 38
      - ``clk``
      - 556
-     - ``u_reg_file.staging[6][26]$_DFFE_PP_``
-     - ``u_reg_file.staging[1][26]$_DFFE_PP_``
+     - ``u_mbist.fail[7]$_DFFE_PN0P_``
+     - ``u_reg_file.staging[5][1]$_DFFE_PP_``
    * - 39
      - ``clk``
      - 555
-     - ``u_reg_file.staging[0][28]$_DFFE_PP_``
-     - ``u_reg_file.staging[0][25]$_DFFE_PP_``
+     - ``u_reg_file.staging[2][3]$_DFFE_PP_``
+     - ``u_reg_file.staging[1][15]$_DFFE_PP_``
    * - 40
      - ``clk``
      - 556
-     - ``u_codebook.capture1[9]$_SDFF_PP0_``
-     - ``u_codebook.capture1[17]$_SDFF_PP0_``
+     - ``u_codebook.capture0[8]$_DFF_P_``
+     - ``u_codebook.capture1[8]$_SDFF_PP0_``
    * - 41
      - ``clk``
      - 556
-     - ``u_codebook.capture1[4]$_DFF_P_``
-     - ``u_codebook.capture1[21]$_SDFF_PP0_``
+     - ``u_codebook.capture1[28]$_SDFF_PP0_``
+     - ``u_codebook.capture1[16]$_SDFF_PP0_``
    * - 42
      - ``clk``
      - 555
-     - ``u_codebook.capture0[12]$_DFF_P_``
-     - ``u_codebook.capture0[27]$_DFF_P_``
+     - ``u_codebook.capture1[2]$_DFF_P_``
+     - ``u_codebook.capture1[14]$_SDFF_PP0_``
    * - 43
      - ``clk``
      - 556
-     - ``u_solver.beam_exponent[2][9]$_DFFE_PP_``
-     - ``u_solver.beam_exponent[0][4]$_DFFE_PP_``
+     - ``u_mbist.depth[1].addr_capture[3]$_DFF_PN0_``
+     - ``u_solver.beam_exponent[3][5]$_DFFE_PP_``
    * - 44
      - ``clk``
      - 556
-     - ``u_solver.beam_exponent[2][6]$_DFFE_PP_``
-     - ``u_solver.close_max[6]$_DFF_P_``
+     - ``u_solver.u_add.aligned_low_1[18]$_SDFF_PP0_``
+     - ``u_solver.u_add.aligned_low_1[2]$_DFF_P_``
    * - 45
      - ``clk``
      - 555
-     - ``u_solver.u_add.p_man_1[14]$_DFF_P_``
-     - ``u_solver.u_add.aligned_low_1[2]$_DFF_P_``
+     - ``u_solver.u_add.total_2[2]$_SDFF_PP0_``
+     - ``u_solver.u_add.total_2[25]$_DFF_P_``
    * - 46
      - ``clk``
      - 556
-     - ``u_solver.u_add.aligned_high_1[13]$_SDFF_PP0_``
-     - ``u_solver.vector_real[3][18]$_DFFE_PP_``
+     - ``u_solver.u_add.top_3[8]$_DFF_P_``
+     - ``u_solver.vector_real[6][19]$_DFFE_PP_``
    * - 47
      - ``clk``
      - 556
-     - ``u_solver.vector_real[0][18]$_DFFE_PP_``
-     - ``u_solver.vector_real[16][19]$_DFFE_PP_``
+     - ``u_solver.vector_real[0][21]$_DFFE_PP_``
+     - ``u_solver.vector_real[10][18]$_DFFE_PP_``
    * - 48
      - ``clk``
      - 556
-     - ``u_solver.vector_real[23][19]$_DFFE_PP_``
-     - ``u_beam_out.beam_data[126]$_DFFE_PN0P_``
+     - ``u_solver.vector_real[12][18]$_DFFE_PP_``
+     - ``u_solver.vector_real[24][21]$_DFFE_PP_``
    * - 49
      - ``ring_clk``
      - 138
-     - ``u_ring_bridge.payload_wdata[26]$_DFFE_PP_``
-     - ``u_ring_bridge.payload_addr[2]$_DFFE_PP_``
+     - ``u_ring_bridge.payload_wdata[31]$_DFFE_PP_``
+     - ``u_ring_bridge.payload_addr[4]$_DFFE_PP_``
 
 The 25 ``clk`` chains of 555 or 556 flops are over the planning figure of 550
 and under the limit of 600. No chain ends on the first stage of a
@@ -1061,20 +1092,12 @@ synchronizer.
 Open items
 ----------
 
-Run N is not signed off, and these misses of its sign-off bear on
-integration.
+Run U2 is not signed off, and this miss of its sign-off bears on integration.
 
-* Setup at ss fails by up to 1.147 ns on 50 endpoints in func and bist, all
-  on paths inside the QR array and none through a port or partition pin. Flat
-  timing over both levels also finds 50 (-1.139 ns).
-* At ss 647 pins exceed the 1 ns slew limit and 6 drivers their capacitance
-  limit, on nets whose routes run far round their pins through the congested
-  spine.
-* The registers on port paths spread 0.550 ns about the mean ``clk`` arrival
-  at ss against 0.5 ns, with the beam output registers behind ``u_gate_out``
-  clocked latest (``u_beam_out.beam_data[91]`` at 6.476 ns against a mean of
-  5.926 ns). At tt 235 clock pins exceed 150 ps of slew, the worst at 221 ps.
-* 148 nets break the antenna rule, none of them at a partition pin.
+* Hold at ff fails by 0.021 ns (sign-off) or 0.023 ns (flat timing) on one
+  endpoint, the scan data pin of ``u_capture.t1_data[26]``, from
+  ``u_snapshot.new_vector[10]``, in func, shift and bist. The path stays
+  inside the top and crosses no port or partition pin.
 
 The SRAM figures rest on a typical-only view and are estimates. The capture
 cycle of scan is not timed.

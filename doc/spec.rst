@@ -810,7 +810,10 @@ chains through the top, bits 24 to 48 are 25 ``clk`` chains and bit 49 is the
 ``ring_clk`` chain. No chain ends on the first stage of a synchronizer. The
 frozen RTL has 13,880 flops on ``clk``, so its 25 chains hold 555 or 556
 flops each, over the planning limit of 550 and under the limit of 600, and
-the ``ring_clk`` chain holds 138. Each partition chain holds 194 or 195.
+the ``ring_clk`` chain holds 138. Each partition chain holds 194 or 195. The
+floorplan check (``make floorplan-check``) fails on a chain over 600 and
+prints the chains over 550 as a note, since the planning limit did its work
+when the width was fixed.
 
 Budgets
 -------

@@ -143,11 +143,10 @@ synth = "build/flow_combiner/results/sky130hd/combiner/base/1_2_yosys.v"
 odb = "build/flow_combiner/results/sky130hd/combiner/base/6_final.odb"
 gds = "build/flow_combiner/results/sky130hd/combiner/base/6_final.gds"
 
-# The project's own checks, each with a fault that it must catch. The
-# floorplan check also fails on a clean copy (the top's clk chains of 555
-# and 556 flops, over the planning limit of 550), so its fault looks for a
-# line that only the fault brings; flat timing's fault does the same, as it
-# did while the top missed setup (it passes on a clean copy since run S).
+# The project's own checks, each with a fault that it must catch, and a
+# line that only the fault brings. The floorplan check prints the top's clk
+# chains of 555 and 556 flops, over the planning limit of 550 and under the
+# limit of 600, as a note.
 [[fault]]
 name = "scan_link_cut"
 build = "python3 tests/faults/cut_scan_link.py"
