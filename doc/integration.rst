@@ -9,17 +9,15 @@ the SRAM row. The block has one core clock (``clk``, 76.8 MHz) and one ring
 clock (``ring_clk``, 20 MHz), a register ring for control and status, memory
 BIST reached through the ring, and full scan on 50 chains.
 
-Layout and timing figures come from run U2, the routed top signed with the
-partition of run R's rebuild (section Status of the README and the run
-record of the top's routing). Its RTL is that of commit 9207d7f; synthesis,
-placement, clock tree and routing were run stage by stage from committed
-files, and its ECO stage is that of commit fdf48b3. Run U2 is routed to GDS
-with DRC, LVS, antennas, slew, clock slew and port-register skew clean, and
-its sign-off gives SIGNOFF OPEN on one hold endpoint, listed at the end of
-this document. The pins, macros, clock gates and roots, boundary slacks,
-SRAM paths and scan chains below are all taken from run U2, and each
-generated table is named with the command that wrote it. Commit 9207d7f
-added five clock gates at the top (section Clocks).
+Layout and timing figures come from run V, the build of release 1.0: one
+``make signoff`` on a clean checkout of commit c3a9867, from the RTL of
+commit 9207d7f to GDS at both levels, with the sign-off in release mode of
+the partition at commit 6e58090 and of the top at commit 291e385, whose
+changes to c3a9867 touch no file that the flow reads. Both levels give SIGNOFF PASS, and the
+project's own checks pass on the same build. The pins, macros, clock gates
+and roots, boundary slacks, SRAM paths and scan chains below are all taken
+from run V, and each generated table is named with the command that wrote
+it. Commit 9207d7f added five clock gates at the top (section Clocks).
 
 Ports, ring protocol and registers are specified in the interface document.
 
@@ -32,10 +30,10 @@ pin of the top is on the west, east or south edge, and the supply pins are the
 met5 straps at the west and east edges (section Power grid).
 
 The pin and macro tables are written by ``scripts/integration_tables.tcl``
-from run U2's final database. No stage after the floorplan moves a pin or
+from run V's final database. No stage after the floorplan moves a pin or
 a macro.
 
-.. list-table:: Top pins in run U2 (coordinates in um)
+.. list-table:: Top pins in run V (coordinates in um)
    :header-rows: 1
 
    * - ports
@@ -71,7 +69,7 @@ The ``clk`` and ``rst_n`` pins stand in the channel between ``u_beam1`` and
 Pins on met2 are 0.28 x 1.0 um and pins on met3 are 1.0 x 0.3 um, each on a
 routing track of its layer.
 
-.. list-table:: Macros in run U2 (lower-left and upper-right corners in um)
+.. list-table:: Macros in run V (lower-left and upper-right corners in um)
    :header-rows: 1
 
    * - instance
@@ -202,7 +200,7 @@ partition met these budgets with +0.948 ns setup at ss and +0.083 ns hold at
 ff, and its registers on port paths lay within 0.095 ns of their mean clock
 arrival at ss.
 
-The tables below give, for each placement in run U2, the worst slack of the
+The tables below give, for each placement in run V, the worst slack of the
 whole path through the partition's pins, from the top's launching register or
 port to the partition's capturing register or the reverse. They are written by
 ``make flat-boundary`` (``scripts/boundary_slack.tcl``), which times the routed
@@ -210,11 +208,11 @@ netlists and extracted parasitics of both levels that ``make flat-timing``
 uses, with the same constraints, and splits the boundary paths by instance and
 port group. The worst entry of each mode and corner must equal the flat-timing
 summary's worst boundary path over all four instances, or the command fails.
-In run U2 these are +2.318 ns setup at ss and +0.261 ns hold at ff. Setup is
+In run V these are +2.316 ns setup at ss and +0.261 ns hold at ff. Setup is
 worst at ss and hold at ff in every entry. The bist mode gives the func
 figures to the picosecond.
 
-.. list-table:: Boundary slack in func, setup at ss / hold at ff (ns), run U2
+.. list-table:: Boundary slack in func, setup at ss / hold at ff (ns), run V
    :header-rows: 1
 
    * - ports
@@ -224,36 +222,36 @@ figures to the picosecond.
      - ``u_beam3``
    * - samples and swap marker
      - 8.523 / 0.339
-     - 8.917 / 0.362
-     - 8.408 / 0.509
-     - 8.121 / 0.404
+     - 8.916 / 0.362
+     - 8.418 / 0.507
+     - 8.115 / 0.403
    * - weight load
      - 4.703 / 0.400
-     - 7.613 / 0.261
-     - 8.240 / 0.409
+     - 7.619 / 0.261
+     - 8.254 / 0.406
      - 7.862 / 0.298
    * - ``rst_n`` (recovery / removal)
-     - 4.066 / 1.432
-     - 4.663 / 1.260
-     - 5.473 / 1.007
-     - 5.632 / 0.887
+     - 4.069 / 1.431
+     - 4.666 / 1.259
+     - 5.478 / 1.005
+     - 5.637 / 0.886
    * - beam outputs
-     - 4.115 / 1.335
-     - 6.734 / 1.037
-     - 5.640 / 0.946
-     - 6.478 / 0.956
+     - 4.040 / 1.357
+     - 6.731 / 1.036
+     - 5.630 / 0.947
+     - 6.479 / 0.948
    * - ``scan_in``
-     - 2.740 / 1.327
-     - 2.990 / 1.310
-     - 4.167 / 0.922
-     - 4.632 / 0.724
+     - 2.423 / 1.329
+     - 2.988 / 1.310
+     - 4.158 / 0.928
+     - 4.634 / 0.727
    * - ``scan_out``
-     - 2.318 / 1.813
-     - 2.659 / 1.441
-     - 3.540 / 1.451
-     - 4.272 / 1.186
+     - 2.316 / 1.813
+     - 2.657 / 1.441
+     - 3.538 / 1.451
+     - 4.285 / 1.185
 
-.. list-table:: Boundary slack in shift, setup at ss / hold at ff (ns), run U2
+.. list-table:: Boundary slack in shift, setup at ss / hold at ff (ns), run V
    :header-rows: 1
 
    * - ports
@@ -263,46 +261,46 @@ figures to the picosecond.
      - ``u_beam3``
    * - samples and swap marker
      - 35.503 / 0.339
-     - 35.897 / 0.362
-     - 35.388 / 0.509
-     - 35.101 / 0.404
+     - 35.896 / 0.362
+     - 35.398 / 0.507
+     - 35.095 / 0.403
    * - weight load
      - 31.683 / 0.400
-     - 34.593 / 0.261
-     - 35.220 / 0.409
+     - 34.599 / 0.261
+     - 35.234 / 0.406
      - 34.842 / 0.298
    * - ``rst_n``
      - 32.065 / not checked
-     - 32.620 / not checked
-     - 33.467 / not checked
-     - 33.445 / not checked
+     - 32.621 / not checked
+     - 33.468 / not checked
+     - 33.451 / not checked
    * - beam outputs
-     - 31.095 / 1.335
-     - 33.714 / 1.037
-     - 32.620 / 0.946
-     - 33.458 / 0.956
+     - 31.020 / 1.357
+     - 33.711 / 1.036
+     - 32.610 / 0.947
+     - 33.459 / 0.948
    * - ``scan_in``
-     - 22.980 / 1.327
-     - 23.230 / 1.310
-     - 24.407 / 0.922
-     - 24.872 / 0.724
+     - 22.663 / 1.329
+     - 23.228 / 1.310
+     - 24.398 / 0.928
+     - 24.874 / 0.727
    * - ``scan_out``
-     - 22.558 / 1.813
-     - 22.899 / 1.441
-     - 23.780 / 1.451
-     - 24.512 / 1.186
+     - 22.556 / 1.813
+     - 22.897 / 1.441
+     - 23.778 / 1.451
+     - 24.525 / 1.185
 
 Every boundary path of every placement has positive slack in every mode at
 ss and ff. The lowest setup margins are at ``u_beam0``, the placement farthest
-from the solver and from the east edge, on its scan ports (+2.318 ns to
-``scan_out[2]``, +2.740 ns from ``scan_in``), its reset (+4.066 ns), its beam
-outputs (+4.115 ns) and its weight-load inputs (+4.703 ns) at ss. The lowest
+from the solver and from the east edge, on its scan ports (+2.316 ns to
+``scan_out[2]``, +2.423 ns from ``scan_in``), its beam outputs (+4.040 ns),
+its reset (+4.069 ns) and its weight-load inputs (+4.703 ns) at ss. The lowest
 hold margin is +0.261 ns on the weight-load inputs of ``u_beam1`` at ff. In shift, ``test_mode`` connects
 ``rst_n`` straight to the pin, and the hold check from an asynchronous pin is
 not made.
 
-Run U2 has no failing setup endpoint at ss. The worst setup to an output port
-is +2.318 ns (``scan_out[2]``, from ``u_beam0/load_valid_p1``) in func at ss,
+Run V has no failing setup endpoint at ss. The worst setup to an output port
+is +2.316 ns (``scan_out[2]``, from ``u_beam0/load_valid_p1``) in func at ss,
 and the worst hold to an output port +0.226 ns (``beam_data[46]``) at ff.
 Both figures come from ``make flat-boundary``.
 
@@ -311,7 +309,7 @@ Top port budgets
 
 The top's own budgets are those of the specification, section Budgets. For
 the chip they count from the mean clock arrival at the block's registers,
-which in run U2's sign-off is 5.460 ns after the ``clk`` pin and 1.864 ns after
+which in run V's sign-off is 5.462 ns after the ``clk`` pin and 1.864 ns after
 the ``ring_clk`` pin at ss. The scan ports take a quarter of the core period
 (3.26 ns) in func and bist and 10 ns in shift, which leaves the rest of each
 partition chain's half-period budget to the wire across the top.
@@ -344,9 +342,9 @@ carry a maximum delay of one core period (13.02 ns, or 40 ns in shift) and no
 hold check.
 
 The roots of the two trees are written by ``scripts/integration_tables.tcl``
-from run U2's final database:
+from run V's final database:
 
-.. list-table:: Clock roots in run U2 (cell centers in um)
+.. list-table:: Clock roots in run V (cell centers in um)
    :header-rows: 1
 
    * - instance
@@ -370,9 +368,9 @@ from run U2's final database:
 
 The ``clk`` root stands in the spine, 750 um east of the ``clk`` pin, and the
 ``ring_clk`` root 401 um east of the ``ring_clk`` pin. The mean clock arrival
-at the registers of both levels is 5.545 ns at ss and 2.019 ns at ff on
-``clk`` (flat timing of run U2), and at the top's registers 1.864 ns at ss on
-``ring_clk`` (run U2's sign-off). Inside each partition its own tree adds
+at the registers of both levels is 5.547 ns at ss and 2.019 ns at ff on
+``clk`` (flat timing of run V), and at the top's registers 1.864 ns at ss on
+``ring_clk`` (run V's sign-off). Inside each partition its own tree adds
 1.816 ns at ss (partition sign-off at commit 1ba690e). The chip's clock tree
 must balance against these insertion delays.
 
@@ -442,10 +440,10 @@ core register access.
 
 The specification places the gates beside the ``clk`` root above the channel
 between ``u_beam1`` and ``u_beam2``, with each enable register beside its
-gate. No flow script places them. The table gives where they stand in run U2
-(``scripts/integration_tables.tcl`` on run U2's final database).
+gate. No flow script places them. The table gives where they stand in run V
+(``scripts/integration_tables.tcl`` on run V's final database).
 
-.. list-table:: Clock gates and enable registers in run U2 (cell centers in um)
+.. list-table:: Clock gates and enable registers in run V (cell centers in um)
    :header-rows: 1
 
    * - gate
@@ -524,8 +522,8 @@ gate. No flow script places them. The table gives where they stand in run U2
 The partition gates stand above their partitions' clock pins, each within
 80 um of its enable register. Six of the other gates stand over 300 um from
 their enable registers, and ``u_gate_out`` sits at the east edge beside its
-registers, 1,623 um from the clock root. In run U2 the gates' enable checks
-have +5.550 ns (``u_gate_qr``) to +9.138 ns of setup slack at ss in func
+registers, 1,623 um from the clock root. In run V the gates' enable checks
+have +5.554 ns (``u_gate_qr``) to +9.136 ns of setup slack at ss in func
 (``make flat-boundary``).
 
 Synchronizers and resets
@@ -624,7 +622,7 @@ Power grid
 
 The top's met5 straps pass over the SRAMs and the partitions and connect to
 their met4 supply pins. The chip feeds the block at both ends of every met5
-strap on the west and east die edges. Run U2 has 62 ``VDD`` straps at y = 48.96
+strap on the west and east die edges. Run V has 62 ``VDD`` straps at y = 48.96
 to 1,708.16 um and 63 ``VSS`` straps at y = 35.36 to 1,721.76 um, which gives
 124 ``VDD`` and 126 ``VSS`` feed points at x = 1.0 and 3,499.0 um. The IR-drop
 figures below assume an ideal supply at every one of them.
@@ -647,7 +645,7 @@ for the partition, because the drops of the two levels add.
      - 0.672% (12.1 mV)
      - ``VDD`` over ``u_beam2`` at (1,363, 330) um, ``VSS`` over ``u_beam3``
        at (1,880, 330) um
-     - run U2 sign-off
+     - run V sign-off
    * - partition
      - 1%
      - 0.0057% (0.102 mV)
@@ -706,7 +704,7 @@ Port 1 of every macro is used only by BIST. The capture registers are
 ``capture0[31:0]`` and ``capture1[31:0]`` in each collar, without reset or
 enable. The BIST select of each collar is the register ``bist_sel``, one cycle
 behind the controller's select ``u_mbist.b_sel``. The top is synthesized flat,
-and in run U2 synthesis merged the five equal select registers into one,
+and in run V synthesis merged the five equal select registers into one,
 ``u_window0.bist_sel``, which drives all five collars.
 
 In test mode both chip selects are held off and the capture registers take an
@@ -734,54 +732,54 @@ ss and ff rests on that view with a 10% derate, so every SRAM figure here is an
 estimate. The macros drive read data after the falling edge of their clock,
 which leaves half a cycle to the capture register.
 
-.. list-table:: SRAM paths in run U2, func and bist (ns)
+.. list-table:: SRAM paths in run V, func and bist (ns)
    :header-rows: 1
 
    * - path
      - setup at ss
      - hold at ff
    * - read data to the capture registers
-     - +2.578 (``u_window2`` ``dout0``)
+     - +2.571 (``u_window2`` ``dout0``)
      - +6.745
    * - into the macro pins
-     - +4.228 (``u_window2`` ``din0``, from
+     - +4.230 (``u_window2`` ``din0``, from
        ``u_mbist.depth[0].addr_q[0]$_DFF_PN0_``)
-     - +0.077 (``u_weights`` ``din0``)
+     - +0.075 (``u_weights`` ``din0``)
 
-Both rows are written by ``make flat-boundary`` from run U2's flat-timing
+Both rows are written by ``make flat-boundary`` from run V's flat-timing
 files. The read-data row is the SRAM figure of flat timing itself. The
 input-hold figure is func's, from ``u_solver.wl_data[8]``; in bist the
-collars' select blocks that path, and the worst input hold at ff is +0.223 ns
+collars' select blocks that path, and the worst input hold at ff is +0.220 ns
 (``u_weights`` ``addr1[5]``, from ``u_mbist.depth[1].addr_q[5]``). The other
 figures are the same in both modes.
 
 Standard cells slow down about 2.1 times from typical to ss at 1.60 V and
 100 C, and the macro's view has no such corner. ``make sram-capture`` therefore
-times the read data of every macro into its capture registers on run U2 at ss
+times the read data of every macro into its capture registers on run V at ss
 with the macros' clock-to-output scaled by 2.1 in place of the derate. The
 typical clock-to-output on the falling edge is 0.383 to 0.529 ns for the
 512-word macro and 0.339 to 0.484 ns for the 256-word one.
 
-.. list-table:: Read data at ss with clock-to-output x2.1, run U2 (ns)
+.. list-table:: Read data at ss with clock-to-output x2.1, run V (ns)
    :header-rows: 1
 
    * - macro
      - worst slack
      - path
    * - ``u_window0``
-     - +2.640
+     - +2.642
      - ``dout1[4]`` to ``capture1[4]``
    * - ``u_window1``
-     - +3.487
+     - +3.488
      - ``dout0[28]`` to ``capture0[28]``
    * - ``u_window2``
-     - +2.156
+     - +2.149
      - ``dout0[25]`` to ``capture0[25]``
    * - ``u_codebook``
-     - +3.679
+     - +3.678
      - ``dout1[7]`` to ``capture1[7]``
    * - ``u_weights``
-     - +2.624
+     - +2.641
      - ``dout0[30]`` to ``capture0[30]``
 
 All 320 read paths pass. The macros' input setup and hold times are typical
@@ -824,10 +822,12 @@ factor reinitialized. March data is left in every macro, so the codebook must
 be reloaded and ``WEIGHTS`` reads March data until new solves are written. The
 solver waits until ``CODEBOOK_VALID`` is written.
 
-The bist mode is the func mode with the collars' select held at 1. In run U2
+The bist mode is the func mode with the collars' select held at 1. In run V
 it has the func figures at both corners except the SRAM input hold (section
-SRAM timing), including the one hold endpoint that fails at ff (section Open
-items).
+SRAM timing): +0.089 ns setup at ss and +0.005 ns hold at ff in sign-off,
++0.091 and +0.003 ns in flat timing over both levels. The gate-level runs of
+sign-off include the bench run ``test=bist`` on the routed top, in which
+BIST passes on every macro.
 
 Scan
 ----
@@ -863,9 +863,8 @@ shift because no chain crosses between them. ``rst_n`` and ``ring_rst_n`` reset
 the registers directly in test mode and must be held high while shifting.
 
 The longest chain has 556 flops, so a load takes 556 shift cycles (22.24 us at
-25 MHz). In run U2 the shift mode has +10.065 ns setup at ss over both levels
-(flat timing) and fails hold at ff by 0.023 ns on one endpoint (section Open
-items), and ``make scan-shift`` passes a pattern
+25 MHz). In run V the shift mode has +10.065 ns setup at ss and +0.003 ns
+hold at ff over both levels (flat timing), and ``make scan-shift`` passes a pattern
 through all 56 chains of the routed netlists of both levels (656 shift cycles
 of 40 ns). No mode constrains the capture cycle, and the project generates no
 test patterns, so capture timing and fault coverage are not measured.
@@ -879,12 +878,12 @@ partition netlist, with the cell suffix that synthesis gives them.
 
 The chain tables of this section are written by ``make scan-chain-tables``
 (``scripts/scan_chain_tables.py``) from the chains that ``make scan-shift``
-traces through the routed netlists of both levels of run U2. The command fails
+traces through the routed netlists of both levels of run V. The command fails
 if a chain fails the shift test, if a partition chain does not pass straight
 through the top at its bits, or if a chain ends on a synchronizer's first
 stage.
 
-.. list-table:: Partition chains in run U2
+.. list-table:: Partition chains in run V
    :header-rows: 1
 
    * - chain
@@ -923,7 +922,7 @@ Bits 0 to 23 of the top's ``scan_in`` and ``scan_out`` pass straight through
 to the partitions. Bit 6n + k is chain k of ``u_beam<n>``, with the length,
 first and last register given above, under the instance name.
 
-.. list-table:: Partition chains at the top in run U2
+.. list-table:: Partition chains at the top in run V
    :header-rows: 1
 
    * - bits
@@ -946,7 +945,7 @@ Bits 24 to 49 are the top's own chains, stitched by placement in strips from
 west to east. Bits 24 to 48 hold the 13,892 ``clk`` flops of the top, reached
 through the clock gates, and bit 49 holds the 138 ``ring_clk`` flops.
 
-.. list-table:: Top chains in run U2
+.. list-table:: Top chains in run V
    :header-rows: 1
 
    * - bit
@@ -1092,12 +1091,11 @@ synchronizer.
 Open items
 ----------
 
-Run U2 is not signed off, and this miss of its sign-off bears on integration.
-
-* Hold at ff fails by 0.021 ns (sign-off) or 0.023 ns (flat timing) on one
-  endpoint, the scan data pin of ``u_capture.t1_data[26]``, from
-  ``u_snapshot.new_vector[10]``, in func, shift and bist. The path stays
-  inside the top and crosses no port or partition pin.
+Run V is signed off at both levels, and its sign-off leaves nothing open.
+Three margins are thin: hold at ff is +0.005 ns in sign-off (+0.003 ns in
+flat timing, ``u_snapshot.old_vector[96]`` to the scan-data pin of
+``u_qr.buffer_new[0][91]``), setup at ss +0.089 ns inside the QR array, and
+the SRAM input hold +0.075 ns rests on the macros' typical view.
 
 The SRAM figures rest on a typical-only view and are estimates. The capture
 cycle of scan is not timed.

@@ -784,8 +784,9 @@ uplink slot's standard-cell power, against the limit of 15%. Of the top's
 20.66 mW in the downlink slot, 7.68 mW were the internal power of registers
 clocked without work and 11.61 mW the clock tree, while the gated partitions
 drew 0.16 mW. With the new gates the routed netlists of run M give 2.74% (3.646 mW
-against 133.01 mW), those of run N 2.46% (3.284 mW against 133.388 mW), and those of run P
-2.76% (3.692 mW against 133.818 mW).
+against 133.01 mW), those of run N 2.46% (3.284 mW against 133.388 mW), those of run P
+2.76% (3.692 mW against 133.818 mW), and those of run V, the release build,
+2.82% (3.785 mW against 134.152 mW).
 
 As built, the clock tree departs from this plan in two ways, both open. The
 ``clk`` pin drives a ``clkbuf_16`` beside it (``final_eco_clk_buffer``),
@@ -795,7 +796,7 @@ centre of its sinks, about 750 um east of the channel. The placer puts each
 gate and enable register beside the registers that it serves, not beside
 the root, so the gates' clock pins hang on delay-buffer nets across the
 spine; the flow's ECO stage keeps each of them, like every clock pin,
-within reach of a clock buffer (Top routing, runs U and U2).
+within reach of a clock buffer (Top routing, runs U, U2 and V).
 
 Test
 ----

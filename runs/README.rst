@@ -228,3 +228,13 @@ hold at the fast corner. The record of each run is beside this table.
      - 0 (router check clean), deck clean, LVS clean; no antenna net; no slew pin over
      - run S's detailed route before its ECO stage; ECO stage of commit fdf48b3; 1,045,197 um2 of cells, 187.53 mW
      - ``combiner_route.rst``
+   * - both levels, one clean ``make signoff``, run V (release 1.0)
+     - both
+     - GDS, sign-off in release mode at both levels (recorded)
+     - +0.089
+     - 0
+     - +0.005
+     - 0
+     - 0 (router check clean), deck clean, LVS clean; no antenna net; no slew pin over
+     - commit c3a9867 from an empty build folder; sign-off at commit 291e385; SIGNOFF PASS at both levels; 1,045,125 um2 of cells, 187.54 mW
+     - ``combiner_route.rst``
