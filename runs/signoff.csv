@@ -30,17 +30,17 @@ combiner,bench_qr_interval_cycles,340
 combiner,bench_rotation_cells,2
 combiner,bench_uplink_window_end_ns,1.57819e+06
 combiner,bench_uplink_window_start_ns,1.50684e+06
-combiner,cell_area_um2,1.0452e+06
+combiner,cell_area_um2,1.04512e+06
 combiner,core_area_um2,5.90965e+06
 combiner,die_area_um2,6.125e+06
 combiner,excepted_endpoints,6504
 combiner,exceptions,19
-combiner,hold_slack_ns,-0.021108
+combiner,hold_slack_ns,0.004718
 combiner,max_delays_ns,103.02
 combiner,period_ns,13.02
-combiner,power_mw,187.535
+combiner,power_mw,187.54
 combiner,qr_interval_cell_cycles,680
-combiner,setup_slack_ns,0.338767
+combiner,setup_slack_ns,0.089413
 combiner,synth_cells,76349
 combiner,timed_endpoints,114850
-combiner,wire_length_um,5.98214e+06
+combiner,wire_length_um,5.98456e+06
