@@ -440,9 +440,10 @@ released takes it in the cycle of beat 0.
        the vector that completes after the write is offered. This was so in
        release 1.0 too.
      - low
-     - Open. The rule would read: the count is compared with ``SNAP_DECIM``
-       when beat 3 reaches T1, and a lowered value ends the count at the
-       next vector to complete.
+     - Resolved in the specification (Snapshot window) and the interface
+       (``SNAP_DECIM``). The count is compared with the ``SNAP_DECIM``
+       current when a vector completes at T1, so a raised or lowered value
+       takes effect at the next vector to complete.
      - the review's unit probe (its scenario D), not kept
    * - E8
      - Two beats with ``samp_first``, idle cycles, then two beats without it

@@ -563,7 +563,12 @@ Synchronizers and resets
    * - ``u_ring_bridge.u_core_reset_sync``
      - ``reset_sync``
      - ``ring_clk``
-     - ``rst_n`` into the ring domain (``RING_STATUS`` bits 0 and 2, status 3)
+     - ``rst_n`` into the ring domain
+   * - ``u_ring_bridge.u_core_reset_seen``
+     - ``sync_bit``
+     - ``ring_clk``
+     - the ring side's sampled copy of the core reset (``RING_STATUS`` bits 0
+       and 2, status 3, the bridge)
    * - ``u_ring_bridge.u_request_sync``
      - ``sync_bit``
      - ``clk``
@@ -584,7 +589,8 @@ BIST controller and the partitions to their reset state, and samples presented
 meanwhile are ignored. The ring keeps forwarding frames. Ring-domain registers
 stay readable, core accesses complete with status 3, and
 ``RING_STATUS.CORE_RESET`` records the reset however short it was. The ring
-side sees the core leave reset two ``ring_clk`` edges after ``rst_n`` rises.
+side sees a core reset one or two ring cycles after it is asserted, and sees
+the core leave reset four ``ring_clk`` edges after ``rst_n`` rises.
 
 A ring reset alone returns the ring node and the ring side of the bridge to
 their reset state. ``ring_out_valid`` is low during it and the core keeps

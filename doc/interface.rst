@@ -146,11 +146,9 @@ on an idle cycle. The vector whose beat 0 follows the strobe is the first
 vector of the symbol, and it and every later vector use the weights swapped at
 that strobe.
 
-The beam sample of a vector leaves on ``beam_data`` with ``beam_valid`` high
-10 cycles after the edge that registers its beat 3 at ``samp_data``. With
-``samp_data`` beat 3 presented in cycle n, ``beam_valid`` is high in cycle
-n + 10. ``beam_data`` holds its value between pulses. All four beams change in
-the same cycle.
+With ``samp_data`` beat 3 of a vector presented in cycle n, its beam sample
+is on ``beam_data`` with ``beam_valid`` high in cycle n + 10. ``beam_data``
+holds its value between pulses. All four beams change in the same cycle.
 
 Partition ports
 ---------------
@@ -262,10 +260,8 @@ an access takes longer than a frame. Writes are posted and reads are split:
   the read. With the bridge busy it returns status 2.
 * A fetch returns status 1 and the data of the last accepted read once that
   read has completed, status 2 while it is still in progress, and status 3 if
-  it ended in error or no read was accepted since the ring reset.
-* Any access to a core register while the core is in reset returns status 3.
-  A read accepted before the reset ends in error. A posted write that does not
-  complete sets ``RING_STATUS.WRITE_ERROR``.
+  it ended in error or no read was accepted since the ring reset. The node
+  answers a fetch itself, during a core reset too.
 
 A host polls with fetch frames until a read completes. Registers in the ring
 domain (addresses ``0xFF00`` and above) complete at once.
@@ -285,16 +281,35 @@ Further rules of the node:
   2 or 3, a fetch still returns the earlier read. A read accepted while an
   earlier core read is still in flight becomes the last accepted read, and the
   earlier result is discarded.
-* A write refused with status 3 does not set ``WRITE_ERROR``; an accepted
+* A write refused with status 3 does not set ``WRITE_ERROR``. An accepted
   write that fails (read-only or unmapped address, a memory during BIST, or
   cut short by a core reset) does.
-* A core reset during an access ends it in error, even when the core had
-  finished and the acknowledge had not yet reached the ring side.
 
 After a ring reset the node forwards beats but decodes nothing until a beat
 that follows an idle beat. An idle beat in the last cycle of the reset counts,
 so with the two-stage reset synchronizer a frame can start two ring cycles
 after ``ring_rst_n`` rises.
+
+Core reset
+~~~~~~~~~~
+
+The ring side takes the core reset through one two-flop synchronizer on
+``ring_clk``, so it sees an assertion one or two ring cycles late, however
+short the pulse. The status of beat 0, the ``RING_STATUS`` bits and the
+bridge all follow this sampled copy:
+
+* A read or write of a core register whose beat 0 meets the sampled copy
+  asserted returns status 3 and is not executed.
+* An accepted core access is cut when the sampled copy is asserted after its
+  status has left with beat 0 and before the bridge starts it. A cut write
+  is dropped and sets ``WRITE_ERROR``, and the fetch after a cut read returns
+  status 3.
+* An access that the bridge has started ends in error when the reset is seen
+  before the core's acknowledge. A write that ends so sets ``WRITE_ERROR``,
+  even if the core had executed it.
+* After ``rst_n`` rises, the core reset synchronizer releases on the second
+  ring edge and the sampled copy two edges later, so the bridge accepts core
+  accesses again within four ring cycles.
 
 Register map
 ------------
@@ -341,8 +356,9 @@ the ring reset, and every other register by the core reset.
      - RW
      - 8
      - 0
-     - One vector in ``SNAP_DECIM + 1`` of a guard or pilot symbol is
-       offered. A lowered value takes effect at once.
+     - The first vector of each guard or pilot symbol is offered, then every
+       (``SNAP_DECIM`` + 1)-th. A new value, raised or lowered, takes effect
+       at the next vector to complete (specification, Snapshot window).
    * - ``0x0004``
      - ``DIAG_LOAD``
      - RW
@@ -615,15 +631,15 @@ means that no run has ended since the core reset.
      - meaning
    * - 0
      - ``CORE_RESET``
-     - Sticky. Set in every ring cycle in which the ring-domain copy of the
-       core reset is asserted, cleared by writing 1.
+     - Sticky. Set in every ring cycle in which the sampled copy of the core
+       reset (Core reset) is asserted, cleared by writing 1.
    * - 1
      - ``WRITE_ERROR``
      - Sticky. Set when an accepted write fails or a write reaches an
        unmapped ring-domain address, cleared by writing 1.
    * - 2
      - core in reset
-     - Live, read only.
+     - The sampled copy of the core reset, read only.
 
 The ring-domain page is ``0xFF00`` to ``0xFFFF``. Every access to it answers
 status 1, but only ``0xFF00`` is mapped. A write elsewhere in the page sets
@@ -690,7 +706,7 @@ Where requests meet
    * - ``BEAM_DIR`` or ``OUT_SHIFT`` written during a solve
      - The running solve keeps the values that it took at its start, and a
        held solve takes the values current when it starts.
-   * - ring access during a core reset
+   * - ring access to a core register during a core reset
      - Status 3, and the sticky ``CORE_RESET`` is set.
    * - writing 1 to ``CORE_RESET`` while the core is in reset
      - The bit stays set.

@@ -76,12 +76,17 @@ reset on their ``rst_n``.
 
 A core reset alone returns every core register, the QR array, the solver, the
 BIST controller and the partitions to their reset state. Samples presented
-during the reset are ignored. The ring keeps running: frames are forwarded,
+during the reset are ignored. A vector with beats on both sides of the end of
+a core reset gives no beam sample, because the partitions count its later
+beats from beat 0 and the next beat 0 restarts the sum. Until the first swap
+marker after the reset every beam sample is 0, since both banks reset to zero.
+
+The ring keeps running through a core reset: frames are forwarded,
 ring-domain registers stay readable, and accesses to core registers complete
-with the error status. A sticky bit in the ring domain (``RING_STATUS.CORE_RESET``)
-records that a core reset happened, however short. The bit is set while the
-ring-domain copy of the core reset is asserted, and it is cleared by writing 1
-to it.
+with the error status. The ring side sees the core reset through a
+synchronizer of its own, and a sticky bit (``RING_STATUS.CORE_RESET``)
+records that a core reset happened, however short. The interface gives the
+outcome of ring accesses around a core reset (Register ring, Core reset).
 
 A ring reset alone returns the ring node and the ring side of the bridge to
 their reset state. Frames arriving during the reset are not forwarded and
@@ -105,9 +110,11 @@ fifth cycle is idle.
 idle cycle, and the next vector whose beat 0 follows it is the first vector of
 the new symbol. ``slot_type`` is sampled with ``sym_strobe`` and applies to the
 vectors of that symbol (0 downlink, 1 guard, 2 uplink data, 3 uplink pilot).
-The strobe is given in downlink symbols too, when no samples flow. A strobe
-on a cycle with ``samp_valid`` high is outside this specification: it is still
-taken as a symbol boundary, and the vector in flight may use mixed weights.
+After a core reset the slot type is downlink until the first strobe, so no
+vector is offered before it. The strobe is given in downlink symbols too,
+when no samples flow. A strobe on a cycle with ``samp_valid`` high is outside
+this specification: it is still taken as a symbol boundary, and the vector in
+flight may use mixed weights.
 
 ``capture`` registers the beats, the strobe and the slot type at the west edge
 (stage T1). The broadcast to the partitions has two more register stages: T2
@@ -160,30 +167,35 @@ solver sends the conjugate of the MVDR weight). Products and sums are exact in
 Latency
 ~~~~~~~
 
-From the edge that registers the last beat of a vector in T1 to the edge that
-launches its beam sample on ``beam_data``, the registers are T1, T2, T3, P1 to
-P6 and the top's output register T4 at the east edge: 10 cycles, against the
-limit of 11. The spare cycle is held for a third multiplier stage. The
-weight-load bus passes through the same T2 and T3 stages as the samples, so a
-weight write and a swap marker keep their order.
+The last beat of a vector passes ten registers on its way from ``samp_data``
+to ``beam_data``: T1, T2, T3, P1 to P6 and the top's output register T4 at the
+east edge. The latency is therefore 10 cycles (interface, Sample timing),
+against the limit of 11. The spare cycle is held for a third multiplier
+stage. The weight-load bus passes through the same T2 and T3 stages as the
+samples, so a weight write and a swap marker keep their order.
 
 Snapshot window
 ---------------
 
 ``snapshot`` offers a vector to the QR array when the current symbol is a
 guard or pilot symbol (``slot_type`` 1 or 3), ``SNAP_EN`` was set in the
-cycle of the vector's beat 0 at T1, and the decimation counter allows it: of the vectors of such symbols, one in
-every ``SNAP_DECIM + 1`` is offered. The counter restarts at each strobe. An
-offered vector is accepted only when the QR array can take it and no clear,
-rebuild or BIST run is active. Otherwise it is dropped and ``DROP_COUNT``
+cycle of the vector's beat 0 at T1, and the decimation count is 0 as the
+vector completes (beat 3 at T1). The first vector of each guard or pilot
+symbol is therefore offered, then every (``SNAP_DECIM`` + 1)-th. An offered
+vector is accepted only when the QR array can take it and no clear, rebuild
+or BIST run is active. Otherwise it is dropped and ``DROP_COUNT``
 increments.
 
 The array can take a vector when its ``snap_ready`` is high in the cycle
 beat 3 reaches T1 and the window sequence of the previous snapshot has ended.
 There is one vector register and no queue, so of two vectors offered 5 cycles
-apart the second is dropped. The decimation counter counts every vector of a
-guard or pilot symbol, whether or not acceptance is enabled, and a lowered
-``SNAP_DECIM`` takes effect at once.
+apart the second is dropped.
+
+The decimation count returns to 0 at each strobe. It steps at each vector of
+a guard or pilot symbol as the vector completes, whether or not acceptance is
+enabled, and returns to 0 at a vector at which it is at or above the
+``SNAP_DECIM`` current then. A raised value therefore takes effect at once,
+like a lowered one.
 
 An accepted vector is 192 bits, ``V = {q[7], i[7], ..., q[0], i[0]}`` (24 bits
 an antenna). It is stored in slot ``w`` of the window as two 32-bit words in
@@ -332,11 +344,19 @@ next strobe of an uplink data symbol (``slot_type`` 2). It stops acceptance,
 drains the array, reinitializes the factor and replays as updates only the
 slots written since the last window clear, reset or BIST run, oldest first.
 The slot pointer, the fill flag and ``WRITTEN`` are kept. Vectors offered
-meanwhile are dropped and counted, and the solver keeps its last copy. The rebuild ends when the array has taken the last replayed snapshot. The
-array can then take no snapshot for up to one period, and an offer in that
-time is dropped and counted. A ``REBUILD_PERIOD`` written at or below the count
-since the last initialization requests a rebuild at the next accepted
-snapshot.
+meanwhile are dropped and counted. The rebuild ends when the array has taken
+the last replayed snapshot. The array can then take no snapshot for up to one
+period, and an offer in that time is dropped and counted. A
+``REBUILD_PERIOD`` written at or below the count since the last
+initialization requests a rebuild at the next accepted snapshot.
+
+A solve requested at the strobe that starts a rebuild, with no solve running,
+copies the factor before it is cleared. A copy requested while the rebuild
+clears or replays the factor is not taken. The solve then uses the solver's
+last copy, reports that copy's ``SOLVE_SEQ``, and applies the ``OUT_SHIFT``
+and ``BEAM_DIR`` taken at its start. The copy registers have no reset, so if no copy has been
+taken since a core reset, such a solve uses the copy taken before the reset
+(undefined after power-up) and reports ``SOLVE_SEQ`` 0.
 
 A window clear, a core reset or a BIST run cancels a pending rebuild, and a
 window clear or BIST start stops a running replay after the snapshot in
@@ -361,11 +381,18 @@ At each strobe of an uplink symbol (``slot_type`` 2 or 3), with the solver
 enabled and the codebook valid, a solve is requested. A request that arrives
 during a solve is held, one deep, and starts when the solve ends.
 
-The solve first takes a consistent copy of ``R`` and the reciprocals. At the
-request the array latches m, the sequence number of the newest snapshot that
-has entered row 1 since the last clear. Row i is copied at the end of the
-period in which it finishes snapshot m, or at once if it already has, so the copy holds exactly the first m snapshots. An idle array is copied at once. In the array the whole factor is copied at the request, and every later write that belongs to a snapshot up to m is copied as it happens; the copy is done when snapshot m has left row 8. The longest request-to-done time measured is 3,008 cycles at two cells. Two accepted snapshots can wait in the array's input buffers, outside m.
-``SOLVE_SEQ`` reports m for the last completed solve.
+The solve first takes a consistent copy of ``R`` and the reciprocals, except
+while a rebuild clears or replays the factor (Rebuild). At the request the
+array latches m, the sequence number of the newest snapshot that has entered
+row 1 since the last clear. Row i is copied at the end of the period in which
+it finishes snapshot m, or at once if it already has, so the copy holds
+exactly the first m snapshots. An idle array is copied at once. In the array
+the whole factor is copied at the request, and every later write that
+belongs to a snapshot up to m is copied as it happens. The copy is done when
+snapshot m has left row 8. The longest request-to-done time of a copy
+measured is 3,008 cycles at two cells (QR unit test). Two accepted snapshots
+can wait in the array's input buffers, outside m. ``SOLVE_SEQ`` reports m for
+the last completed solve.
 
 The codebook holds the array response ``a`` of each direction, not
 conjugated. For each beam b the solver reads the steering vector of direction
@@ -375,20 +402,35 @@ off), solves ``R^H u = a`` and ``R w = u`` and scales ``w`` by
 multiply-add unit. The conjugated weights are scaled by a common power of two
 so that they fit Q1.15, and the partition's output shift becomes
 ``OUT_SHIFT - e`` (see Arithmetic). The weights go to the weights SRAM at
-``{symbol[2:0], beam[1:0], antenna[2:0]}`` (the last eight solves) and over
-the weight-load bus into each partition's shadow bank, the shift last. A beam
-is complete when its nine words are written.
+``{solve[2:0], beam[1:0], antenna[2:0]}`` and over the weight-load bus into
+each partition's shadow bank, the shift last. Here solve counts the solves
+completed since the core reset, starting at 0, so a solve's words are at
+its own ``SOLVE_COUNT`` - 1, mod 8, and the SRAM holds the last eight solves.
+A beam is complete when its nine words are written.
 
-A swap is due from a solve request until its marker is sent or a BIST run
-starts, which cancels it. At the next
-strobe, if all four shadow banks are complete, the swap marker is sent on the
-idle cycle of that strobe and the complete flags clear. If a swap is due and a
-bank is incomplete, the active banks stay and ``SWAP_MISS_COUNT`` increments.
-A strobe with no swap due is not a miss. The marker decision sees the
-complete flags one cycle late, so the marker always trails the last weight
-word. A strobe that reaches T1 during BIST gives no marker, no request and no
-miss. A strobe without
-samples still sends a due marker, and the partitions swap on it.
+After the copy the solve takes up to 1,337 cycles (solver unit test). With
+the longest copy measured, a solve ends about 4,350 cycles after its strobe.
+Symbols of 1,096 samples (5,480 cycles at 15 kHz subcarrier spacing)
+therefore each get a solve of their own. At 30 kHz spacing (548 samples,
+2,740 cycles) the longest solve would not fit in a symbol.
+
+At a strobe at which all four shadow banks are complete, the swap marker is
+sent on the idle cycle of that strobe and the complete flags clear. Every
+complete flag also clears with the first weight word of a solve, so the banks
+of one solve can still be swapped in while a held solve runs, up to its first
+word. A swap is due from the strobe that requests a solve until the next
+marker is sent or a BIST run starts, which cancels it. If a swap is due at a
+strobe and a bank is incomplete, the active banks stay and
+``SWAP_MISS_COUNT`` increments. A strobe with no swap due is not a miss.
+
+The marker decision sees the complete flags one cycle late, so the marker
+always trails the last weight word. A marker clears the flags for that
+decision at once, so a strobe in either of the two cycles after a marker
+sends no second marker. A strobe one or two cycles after a strobe that sent
+a marker and requested a solve therefore finds a swap due and the banks
+incomplete, and ``SWAP_MISS_COUNT`` increments. A strobe that reaches T1 during BIST gives no
+marker, no request and no miss. A strobe without samples still sends a due
+marker, and the partitions swap on it.
 
 Arithmetic
 ----------
@@ -447,9 +489,10 @@ otherwise ``Z = M`` and ``E' = E``, so Z is in [2^16, 2^18) and stands for
 #. ``h = 3 * 2^17 - p``
 #. ``y1 = rnd(y0 * h, 18)``
 
-The result is ``norm(0, y1, -17 - (E' + 16) / 2)``. Its relative error is at
-most 9.2e-5 (2^-13.4), near ``Z / 2^16 = 1``, and the result is never above
-the exact value. The long run below includes its effect.
+The result is ``norm(0, y1, -17 - (E' + 16) / 2)``. Worked over every Z from
+2^16 to 2^18, its relative error lies between -9.16e-5, near
+``Z / 2^16 = 1``, and +1.47e-5, at Z = 216,082 (M = 108,041 with E odd). The
+long run below includes its effect.
 
 Boundary rotation
 ~~~~~~~~~~~~~~~~~
@@ -959,9 +1002,10 @@ Budgets
 Floorplan
 ---------
 
-The die is a 2:1 rectangle. Samples enter on the west edge, beams leave on the
-east edge, and ring, timing, clock and test pins enter on the south edge east
-of the partitions. The four partitions sit in one row along the south edge in
+The die is a 2:1 rectangle. Samples enter on the west edge and beams leave on
+the east edge. Ring, timing and test pins enter on the south edge east of the
+partitions, and ``clk`` and ``rst_n`` in the channel between ``u_beam1`` and
+``u_beam2``. The four partitions sit in one row along the south edge in
 R0 with all pins on their north edge and plain channels of 30 um. The window
 SRAMs and the codebook stand in one row along the north edge in R0, with port
 0 facing the spine and a strip above them for the port-1 collars. The weights

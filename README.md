@@ -50,6 +50,10 @@ on run V's database (`runs/combiner_eco.rst`). The partition outline is
 | SRAM read data at ss, clock-to-output x2.1 (review R13) | no negative slack | +2.149 ns, 320 paths | `make sram-capture` in `make signoff`, run V |
 | coverage, lines and branches | 90% | passes at both levels | `signoff run --release` at both levels, run V |
 | top's own cells (size check) | 210,000 (1.5 x the locked 140,000) | 76,349 at synthesis | `signoff run signoff/combiner.toml --release`, run V |
+| top's own cells against the requirements | about 18,000, corrected to 70,000 at the first synthesis (specification, Levels and sizes) | 76,349 at synthesis | same run (`runs/signoff.csv`) |
+| partition cells against the requirements | about 14,000, corrected to 12,000 at the first synthesis | 27,700 at sign-off's synthesis | `signoff run signoff/beam.toml --release` on run V (`runs/signoff.csv`) |
+| whole block's cells against the requirements | about 74,000 placed | about 187,000 synthesized (4 x 27,700 + 76,349) | the two sign-off runs above, run V |
+| die against the requirements | 2,840 x 1,420 um, corrected to 3,500 x 1,750 um (specification, Floorplan) | 3,500 x 1,750 um | run V |
 | release 1.1: SNAP_EN write on each beat, array busy and idle | offers as the interface states, gate open at every decision | passes; release 1.0 fails at beat 3 with the array idle | bench `test=clear,then=snap_enable`, `make eco-bench` and `make eco-fault` (`runs/snapshot_enable.rst`) |
 | release 1.1 sign-off | SIGNOFF PASS | SIGNOFF OPEN, 30 passed, open only the goal on nets routed again (23, goal 12) | `signoff run signoff/combiner_eco.toml --record` on run W, commit cfbc8c8 (`runs/combiner_eco.rst`) |
 | release 1.1 setup and hold, every mode, ss and ff, extracted | no negative slack | setup +0.089 ns at ss, hold +0.005 ns at ff; clock slew 138.14 ps, port skew 0.410 ns | same run |
