@@ -72,7 +72,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=symbols",
+      "+test=symbols +then=close_strobes",
       "+test=interferer",
       "+test=clear +then=snap_enable",
       "+test=collide",
@@ -80,9 +80,9 @@
       "+test=bist +sram_fault=u_window1",
       "+test=bist +sram_fault=u_weights +sram_fault_port=1",
       "+test=bist_traffic",
-      "+test=core_reset",
+      "+test=core_reset +then=cut_access",
       "+test=ring_reset",
-      "+test=clamp"
+      "+test=clamp +then=rebuild_solve"
     ]
   },
   "spec": "doc/spec.rst",
