@@ -1,20 +1,25 @@
-# Release 1.1: a functional ECO on release 1.0's routed top. rtl/ and tb/
-# stay as released; the change is the patches below, applied to copies.
-ECO_PATCHES = eco/assertion.patch eco/snapshot.patch eco/bench.patch
+# Release 1.2: one functional ECO on release 1.0's routed top. rtl/, tb/
+# and the unit tests stay as released; the change is the patches below,
+# applied to copies.
+ECO_PATCHES = eco/assertion.patch eco/snapshot.patch eco/ring.patch eco/rebuild.patch eco/swap.patch eco/bench.patch \
+	eco/ring_unit.patch
 ECO_FAULT_PATCHES = eco/assertion.patch eco/bench.patch
+ECO_PREVIOUS_PATCHES = eco/assertion.patch eco/snapshot.patch eco/bench.patch
 ECO_SOURCE = build/eco/source
 ECO_RELEASED = build/eco/released
+ECO_PREVIOUS = build/eco/previous
 ECO_ORFS = $(ORFS) DESIGN_CONFIG=flow/combiner/config.mk WORK_HOME=build/flow_combiner_eco \
 	BEAM_VIEWS=$(BEAM_VIEWS) RTL_DIR=$(ECO_SOURCE)/rtl
 ECO_SYNTH = build/flow_combiner_eco/results/sky130hd/combiner/base/1_2_yosys.v
 
-.PHONY: eco-source eco-released eco-synth
+.PHONY: eco-source eco-released eco-previous eco-synth
 
 # patched copies of the RTL and testbench; a file whose content is
 # unchanged keeps its date, so the synthesis below is not redone for nothing
 define eco_copy
 	rm -rf $(1).new && mkdir -p $(1).new $(1)
 	cp -r rtl tb $(1).new/
+	mkdir -p $(1).new/tests && cp -r tests/unit $(1).new/tests/
 	set -e; for patch in $(2); do patch -s -p1 -d $(1).new --no-backup-if-mismatch < $$patch; done
 	rsync -rc --delete $(1).new/ $(1)/
 	rm -rf $(1).new
@@ -23,9 +28,13 @@ endef
 eco-source:
 	$(call eco_copy,$(ECO_SOURCE),$(ECO_PATCHES))
 
-# release 1.0's RTL with the assertion and the new bench run
+# release 1.0's RTL with the assertion and the bench runs
 eco-released:
 	$(call eco_copy,$(ECO_RELEASED),$(ECO_FAULT_PATCHES))
+
+# release 1.1's RTL with the bench runs
+eco-previous:
+	$(call eco_copy,$(ECO_PREVIOUS),$(ECO_PREVIOUS_PATCHES))
 
 # synthesis of the patched RTL, the reference of the ECO's equivalence
 eco-synth: eco-source
@@ -38,6 +47,16 @@ ECO_RESULTS = build/flow_combiner_eco/results/sky130hd/combiner/base
 ECO_LOGS = build/flow_combiner_eco/logs/sky130hd/combiner/base
 ECO_REPORTS = build/flow_combiner_eco/reports/sky130hd/combiner/base
 ECO_THREADS ?= 8
+ECO_LIBERTY = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+ECO_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+	$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+	build/views/sram/sky130_sram_2kbyte_1rw1r_32x512_8.lef build/views/sram/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
+	$(BEAM_VIEWS)/beam.lef
+# where the patched RTL replaces the function of a kept net by another's
+ECO_SUBSTITUTIONS = snap_en u_snapshot.snap_en_vector \
+	u_ring_bridge.core_reset_now u_ring_bridge.core_reset_seen \
+	u_ring_bridge.idle u_ring_bridge.ready \
+	u_qr.copy_asked u_qr.copy_taken
 
 .PHONY: combiner-eco
 combiner-eco:
@@ -46,15 +65,41 @@ combiner-eco:
 	@test -s $(ECO_SYNTH) || { echo "combiner-eco: no patched synthesis, run make eco-synth"; exit 1; }
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS)
 	cp $(COMBINER_RESULTS)/5_route.sdc $(COMBINER_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/
-	$(PYTHON) flow/combiner_eco/netlist_diff.py $(COMBINER_RESULTS)/1_2_yosys.v $(ECO_SYNTH) $(ECO_RESULTS)/eco_cells.tcl
+	$(PYTHON) flow/combiner_eco/patch_loop.py $(ECO_LIBERTY) $(COMBINER_RESULTS)/1_2_yosys.v $(ECO_SYNTH) \
+	    $(ECO_RESULTS)/eco_cells.tcl $(ECO_SUBSTITUTIONS) > $(ECO_LOGS)/6_0_patch.log 2>&1 \
+	    || { tail -5 $(ECO_LOGS)/6_0_patch.log; exit 1; }
+	grep '^patch_loop:' $(ECO_LOGS)/6_0_patch.log
 	START_ODB=$(COMBINER_RESULTS)/6_final.odb START_DEF=$(COMBINER_RESULTS)/6_final.def \
-	ECO_CELLS=$(ECO_RESULTS)/eco_cells.tcl PYTHON=$(PYTHON) \
+	ECO_CELLS=$(ECO_RESULTS)/eco_cells.tcl PYTHON=$(PYTHON) ECO_LEFS="$(ECO_LEFS)" \
 	RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_REPORTS) \
 	ECO_THREADS=$(ECO_THREADS) openroad -no_init -no_splash -exit flow/combiner_eco/eco.tcl > $(ECO_LOGS)/6_0_eco.log 2>&1 \
 	    || { tail -30 $(ECO_LOGS)/6_0_eco.log; exit 1; }
-	grep '^eco:' $(ECO_LOGS)/6_0_eco.log
+	SPLICED_DEF=$(ECO_RESULTS)/eco_spliced.def ECO_LEFS="$(ECO_LEFS)" \
+	RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_REPORTS) \
+	ECO_THREADS=$(ECO_THREADS) openroad -no_init -no_splash -exit flow/combiner_eco/eco_finish.tcl > $(ECO_LOGS)/6_0_finish.log 2>&1 \
+	    || { tail -30 $(ECO_LOGS)/6_0_finish.log; exit 1; }
+	grep -h '^eco:' $(ECO_LOGS)/6_0_eco.log $(ECO_LOGS)/6_0_finish.log
 	$(ECO_ORFS) do-6_final.sdc do-6_report
 	$(ECO_ORFS) do-gds
+
+# The patch on the released synthesis, proved equal to the patched
+# synthesis before any layout work: flow/combiner_eco/apply_patch.py writes
+# the patched netlist, and Yosys matches registers by name and proves every
+# pair of nets by induction.
+ECO_CHECK_DIR = build/eco/patch_check
+.PHONY: eco-patch eco-patch-check
+eco-patch:
+	@test -s $(ECO_SYNTH) || { echo "eco-patch: no patched synthesis, run make eco-synth"; exit 1; }
+	mkdir -p $(ECO_CHECK_DIR)
+	$(PYTHON) flow/combiner_eco/patch_loop.py $(ECO_LIBERTY) $(COMBINER_RESULTS)/1_2_yosys.v $(ECO_SYNTH) \
+	    $(ECO_CHECK_DIR)/eco_cells.tcl $(ECO_SUBSTITUTIONS)
+eco-patch-check: eco-patch
+	sed -e 's|@LIBERTY@|$(ECO_LIBERTY)|' -e 's|@GOLD@|$(ECO_SYNTH)|' -e 's|@GATE@|$(ECO_CHECK_DIR)/eco_cells.v|' \
+	    flow/combiner_eco/patch_equiv.ys > $(ECO_CHECK_DIR)/equiv.ys
+	timeout 3600 yosys -q -l $(ECO_CHECK_DIR)/equiv.log $(ECO_CHECK_DIR)/equiv.ys > /dev/null 2>&1 \
+	    || { tail -20 $(ECO_CHECK_DIR)/equiv.log; echo "eco-patch-check: the patched netlist is not proved equal"; exit 1; }
+	grep -A3 'Found .* \$$equiv cells' $(ECO_CHECK_DIR)/equiv.log | tail -4
+	echo "ECO-PATCH-CHECK PASS"
 
 # the own checks on the ECO database
 .PHONY: scan-shift-eco flat-timing-eco sram-capture-eco
@@ -123,3 +168,6 @@ combiner-eco-image:
 	    openroad -no_init -no_splash -exit flow/combiner_eco/eco_cells.tcl | grep -v '^\[INFO' > build/flow_combiner_eco/eco_cells.rst
 	$(PYTHON_EXE) flow/combiner_eco/eco_image.py $(ECO_RESULTS)/6_final.gds $(LYP) build/flow_combiner_eco/eco.boxes \
 	    build/flow_combiner_eco/combiner_eco.png
+
+# the bench and unit runs of release 1.2's repairs
+include eco/repairs.mk

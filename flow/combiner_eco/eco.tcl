@@ -1,13 +1,12 @@
-# Release 1.1: the snapshot enable of the vector (eco/snapshot.patch) put
-# into release 1.0's routed top. The new register and its logic are the
-# patched synthesis's own (ECO_CELLS, from flow/combiner_eco/netlist_diff.py);
-# the register becomes a scan flop beside its scan neighbour, and the
-# snapshot's load of SNAP_EN moves to it. Every released cell keeps its
-# place, and fillers give way where the new cells go, at spots that no
-# other net's met1 crosses. Only the nets whose pins change are routed
-# again.
+# Release 1.2: the RTL changes of eco/ put into release 1.0's routed top as
+# one functional ECO. flow/combiner_eco/netlist_patch.py gives the new
+# registers and cells, the pins of released cells that move to other nets
+# and the released cells whose inputs change. New registers become scan
+# flops ahead of a neighbour on their clock; every released cell keeps its
+# place, fillers give way where the new cells go, at spots that no other
+# net's met1 crosses, and only the nets whose pins change are routed again.
 #   START_ODB    release 1.0's 6_final.odb, and START_DEF its DEF
-#   ECO_CELLS    the new register and cells
+#   ECO_CELLS    the patch, from netlist_patch.py
 #   RESULTS_DIR  where 6_1_fill.odb is written
 #   REPORTS_DIR  router and antenna reports
 #   ECO_THREADS  pinned thread count
@@ -51,6 +50,9 @@ proc find_net {name} {
 proc find_inst {name} {
     set inst [[ord::get_db_block] findInst $name]
     if {$inst eq "NULL"} {
+        set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$inst eq "NULL"} {
         error "eco: no instance $name"
     }
     return $inst
@@ -62,38 +64,6 @@ proc is_buffer {inst} {
 
 proc is_inverter {inst} {
     return [regexp {__(clk)?inv_} [[$inst getMaster] getName]]
-}
-
-# registers reached through combinational cells from an input pin
-proc reached_registers {iterm} {
-    set found {}
-    set seen [dict create]
-    set queue [list $iterm]
-    while {[llength $queue]} {
-        set queue [lassign $queue pin]
-        set inst [$pin getInst]
-        set master [$inst getMaster]
-        if {[$master isSequential] || [$master isBlock]} {
-            lappend found [$inst getName]
-            continue
-        }
-        foreach out [$inst getITerms] {
-            if {![$out isOutputSignal] || [$out getNet] eq "NULL"} {
-                continue
-            }
-            set net [$out getNet]
-            if {[dict exists $seen [$net getName]]} {
-                continue
-            }
-            dict set seen [$net getName] 1
-            foreach sink [$net getITerms] {
-                if {[$sink isInputSignal]} {
-                    lappend queue $sink
-                }
-            }
-        }
-    }
-    return [lsort -unique $found]
 }
 
 # the clock port a clock pin hangs from, through buffers and inverters;
@@ -202,169 +172,302 @@ proc nearest_copy {net point} {
     return $best
 }
 
-# the net a reset pin hangs from, through buffers
-proc reset_source {iterm} {
-    set net [$iterm getNet]
-    while {![llength [$net getBTerms]] && [is_buffer [[driver $net] getInst]]} {
-        set net [input_net [[driver $net] getInst]]
-    }
-    return [$net getName]
-}
 
-# --- what the patched synthesis adds ------------------------------------
+# --- the patch ----------------------------------------------------------
 
-# eco_registers and eco_cells, from flow/combiner_eco/netlist_diff.py
+# eco_registers, eco_cells, eco_reconnect and eco_mended, from
+# flow/combiner_eco/netlist_patch.py
 source $::env(ECO_CELLS)
-if {[llength $eco_registers] != 1} {
-    error "eco: this stage puts in one register, the patched synthesis adds [llength $eco_registers]"
+say "patch: [llength $eco_registers] registers, [llength $eco_cells] cells, [llength $eco_reconnect] pins moved, [llength $eco_insert] drivers moved, [llength $eco_mended] released cells mended"
+foreach name $eco_mended {
+    find_inst $name
 }
-lassign [lindex $eco_registers 0] flop_name flop_synth flop_pins
-set flop_master [string map {__df __sdf} $flop_synth]
-set q_name [dict get $flop_pins Q]
 
-set snap_en [find_net snap_en]
 set state [route_eco::snapshot $block]
+set high_fanout 24
 
-# SNAP_EN's loads that decide offers, which the patched RTL feeds from the
-# new register: their cone reaches the snapshot's registers or the QR
-# gate's enable and no register file register
-set moved {}
-foreach iterm [$snap_en getITerms] {
-    if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isSequential]} {
-        continue
+# A reference's net: a new one is made here; an old one goes by its name
+# in the released synthesis, or, where the flow removed the buffer that
+# drove it, by a pin of that synthesis on it, then up through buffers to
+# the net's root.
+proc base_net {reference} {
+    lassign $reference kind name anchors
+    set block [ord::get_db_block]
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        set net [$block findNet [string map {[ \\[ ] \\]} $name]]
     }
-    set reached [reached_registers $iterm]
-    set snapshot [llength [lsearch -all -glob $reached {u_snapshot.*}]]
-    incr snapshot [llength [lsearch -all -glob $reached {u_timing.en_qr*}]]
-    set registers [llength [lsearch -all -glob $reached {u_reg_file.*}]]
-    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    say "SNAP_EN load $name reaches [llength $reached] registers, $snapshot of the snapshot and the QR gate, $registers of the register file"
-    if {$snapshot && $registers} {
-        error "eco: $name feeds both the snapshot and the register file"
+    if {$kind ne "old"} {
+        if {$net eq "NULL"} {
+            set net [odb::dbNet_create $block $name]
+        }
+        return $net
     }
-    if {$snapshot} {
-        lappend moved $iterm
+    foreach anchor $anchors {
+        if {$net ne "NULL"} {
+            break
+        }
+        set slash [string last / $anchor]
+        set inst_name [string range $anchor 0 [expr {$slash - 1}]]
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+        }
+        if {$inst ne "NULL"} {
+            set iterm [$inst findITerm [string range $anchor [expr {$slash + 1}] end]]
+            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+                set net [$iterm getNet]
+            }
+        }
     }
-}
-if {![llength $moved]} {
-    error "eco: no load of SNAP_EN decides an offer"
+    if {$net eq "NULL"} {
+        error "eco: no net $name in the released database, nor a pin of it"
+    }
+    while {![llength [$net getBTerms]]} {
+        set drive ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set drive [$iterm getInst]
+            }
+        }
+        if {$drive eq "" || ![is_buffer $drive]} {
+            break
+        }
+        set net [input_net $drive]
+    }
+    return $net
 }
 
-# the new cells stand between SNAP_EN's register and the loads they take
-set target [centre [[driver $snap_en] getInst]]
-foreach iterm $moved {
-    set point [centre [$iterm getInst]]
-    set target [list [expr {([lindex $target 0] + [lindex $point 0]) / 2}] [expr {([lindex $target 1] + [lindex $point 1]) / 2}]]
+# Targets: each new instance sits at the mean of the cells that it shares
+# nets with, leaving out clock, reset and scan pins and nets of many pins.
+set instances {}
+foreach item [concat $eco_registers $eco_cells] {
+    lassign $item name master pins
+    lappend instances $name
+    dict set instance_pins $name $pins
+}
+set target [dict create]
+set points_of [dict create]
+foreach name $instances {
+    set points {}
+    dict for {pin reference} [dict get $instance_pins $name] {
+        if {$pin in {CLK RESET_B SET_B SCE SCD}} {
+            continue
+        }
+        lassign $reference kind net_name
+        if {$kind eq "old"} {
+            set net [base_net $reference]
+            if {[llength [$net getITerms]] <= $high_fanout} {
+                foreach iterm [$net getITerms] {
+                    lappend points [centre [$iterm getInst]]
+                }
+            }
+        }
+    }
+    foreach item $eco_reconnect {
+        lassign $item inst_name pin reference
+        dict for {own_pin own_reference} [dict get $instance_pins $name] {
+            if {$own_reference eq $reference && [lindex $reference 0] eq "new"} {
+                lappend points [centre [find_inst $inst_name]]
+            }
+        }
+    }
+    # a net whose driver the patch moves stands at that driver
+    foreach item $eco_insert {
+        lassign $item driver_name pin net_name old_reference new_reference
+        dict for {own_pin own_reference} [dict get $instance_pins $name] {
+            if {$own_reference eq $old_reference || $own_reference eq $new_reference} {
+                lappend points [centre [find_inst $driver_name]]
+            }
+        }
+    }
+    dict set points_of $name $points
+}
+proc mean {points} {
+    set x 0
+    set y 0
+    foreach point $points {
+        set x [expr {$x + [lindex $point 0]}]
+        set y [expr {$y + [lindex $point 1]}]
+    }
+    set count [llength $points]
+    return [list [expr {$x / $count}] [expr {$y / $count}]]
+}
+# new cells that only meet other new cells take their neighbours' targets
+for {set round 0} {$round < 20} {incr round} {
+    foreach name $instances {
+        set points [dict get $points_of $name]
+        foreach other $instances {
+            if {$other eq $name || ![dict exists $target $other]} {
+                continue
+            }
+            foreach {pin reference} [dict get $instance_pins $name] {
+                if {[lindex $reference 0] ne "new" || $pin in {CLK RESET_B SET_B SCE SCD}} {
+                    continue
+                }
+                if {[lsearch -exact [dict values [dict get $instance_pins $other]] $reference] >= 0} {
+                    lappend points [dict get $target $other]
+                }
+            }
+        }
+        if {[llength $points]} {
+            dict set target $name [mean $points]
+        }
+    }
+}
+foreach name $instances {
+    if {![dict exists $target $name]} {
+        error "eco: $name shares no net with a placed cell"
+    }
 }
 
-# scan neighbour: the nearest snapshot register on a leaf of the new
-# register's clock and on its reset
-set neighbour ""
-foreach inst [$block getInsts] {
-    if {![string match {u_snapshot.*} [$inst getName]] || [$inst findITerm SCD] eq "NULL"
-        || [$inst findITerm RESET_B] eq "NULL"} {
-        continue
+# An old net taken far from every pin that it has gets a repeater at its
+# pin nearest the new load, so that the long wire has a driver of its own
+# (T1's first-beat bit in release 1.1: 1.058 ns of slew at ss on the
+# copy's buffer without one).
+set repeat_distance 300000
+set repeater_master sky130_fd_sc_hd__buf_8
+set repeaters {}
+proc connect_reference {iterm reference point} {
+    upvar #0 repeaters repeaters repeat_distance repeat_distance repeater_master repeater_master db db
+    set block [ord::get_db_block]
+    set net [base_net $reference]
+    if {[lindex $reference 0] eq "old"} {
+        lassign [nearest_copy $net $point] copy gap
+        if {$gap > $repeat_distance} {
+            set repeated ""
+            foreach {repeater spot} $repeaters {
+                if {[[[$repeater findITerm A] getNet] getName] eq [$copy getName]
+                    && [distance $spot $point] <= $repeat_distance} {
+                    set repeated [[$repeater findITerm X] getNet]
+                }
+            }
+            if {$repeated eq ""} {
+                set spot ""
+                foreach other [$copy getITerms] {
+                    set place [centre [$other getInst]]
+                    if {$spot eq "" || [distance $place $point] < [distance $spot $point]} {
+                        set spot $place
+                    }
+                }
+                set index [expr {[llength $repeaters] / 2}]
+                set repeater [odb::dbInst_create $block [$db findMaster $repeater_master] eco_repeater_$index]
+                set repeated [odb::dbNet_create $block eco_repeated_$index]
+                [$repeater findITerm A] connect $copy
+                [$repeater findITerm X] connect $repeated
+                lappend repeaters $repeater $spot
+                say [format "%s repeated by eco_repeater_%d from %.1f um off its new load" [$copy getName] $index \
+                    [expr {[distance $spot $point] / 1000.0}]]
+            }
+            set copy $repeated
+        }
+        set net $copy
     }
-    if {[clock_source [$inst findITerm CLK]] ne [dict get $flop_pins CLK]
-        || [reset_source [$inst findITerm RESET_B]] ne [dict get $flop_pins RESET_B]} {
-        continue
+    if {[$iterm getNet] ne "NULL"} {
+        $iterm disconnect
     }
-    set gap [distance [centre $inst] $target]
-    if {$neighbour eq "" || $gap < $best} {
-        set neighbour $inst
-        set best $gap
-    }
+    $iterm connect $net
 }
-if {$neighbour eq ""} {
-    error "eco: no snapshot scan register on [dict get $flop_pins CLK] and [dict get $flop_pins RESET_B]"
-}
-set before [chain_length $neighbour]
-say "scan neighbour [$neighbour getName] on [[[$neighbour findITerm CLK] getNet] getName], [format %.1f [expr {$best / 1000.0}]] um from the target; its chain has $before flops"
 
-# --- the new cells ----------------------------------------------------
+# --- new registers ----------------------------------------------------
 
 global_route -start_incremental
 
-set repeat_distance 300000
-set repeater_master sky130_fd_sc_hd__buf_8
-set flop [odb::dbInst_create $block [$db findMaster $flop_master] $flop_name]
-set created [list $flop]
-set nets [dict create]
-proc eco_net {name} {
-    upvar nets nets block block target target
-    if {![dict exists $nets $name]} {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} {
-            set net [odb::dbNet_create $block $name]
-            say "new net $name"
-        } else {
-            lassign [nearest_copy $net $target] copy gap
-            say [format "%s taken from %s, %.1f um from the target" $name [$copy getName] [expr {$gap / 1000.0}]]
-            set net $copy
+set created {}
+set touched {}
+foreach item $eco_registers {
+    lassign $item name synth_master pins
+    set master [string map {__df __sdf} $synth_master]
+    set point [dict get $target $name]
+    set clock [lindex [dict get $pins CLK] 1]
+
+    # scan neighbour: the nearest scan flop on a leaf of the same clock
+    set neighbour ""
+    foreach inst [$block getInsts] {
+        if {[$inst findITerm SCD] eq "NULL" || [lsearch -exact $created $inst] >= 0} {
+            continue
         }
-        dict set nets $name $net
+        set gap [distance [centre $inst] $point]
+        if {$neighbour ne "" && $gap >= $best} {
+            continue
+        }
+        if {[clock_source [$inst findITerm CLK]] ne $clock} {
+            continue
+        }
+        set neighbour $inst
+        set best $gap
     }
-    return [dict get $nets $name]
-}
-foreach pin {D Q} {
-    [$flop findITerm $pin] connect [eco_net [dict get $flop_pins $pin]]
-}
-foreach pin {CLK RESET_B SCE SCD} {
-    [$flop findITerm $pin] connect [[$neighbour findITerm $pin] getNet]
-}
-foreach cell $eco_cells {
-    lassign $cell name master pins
-    set inst [odb::dbInst_create $block [$db findMaster $master] $name]
-    lappend created $inst
-    dict for {pin net} $pins {
-        [$inst findITerm $pin] connect [eco_net $net]
+    if {$neighbour eq ""} {
+        error "eco: no scan flop on $clock for $name"
     }
-}
-# An input taken from a copy far from the target gets a repeater at the
-# copy's pin nearest the target, so that the long wire to the new cells has
-# a driver of its own (T1's first-beat bit in release 1.1: 1.058 ns of slew
-# at ss on the copy's buffer without one).
-set repeaters {}
-dict for {name net} $nets {
-    if {[$net getName] eq $q_name || [llength [$net getITerms]] == 0} {
-        continue
-    }
-    set loads {}
-    set point ""
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[lsearch -exact $created $inst] >= 0} {
-            lappend loads $iterm
-        } elseif {$point eq "" || [distance [centre $inst] $target] < [distance $point $target]} {
-            set point [centre $inst]
+    set before [chain_length $neighbour]
+
+    set flop [odb::dbInst_create $block [$db findMaster $master] $name]
+    lappend created $flop
+    dict for {pin reference} $pins {
+        if {$pin ne "CLK"} {
+            connect_reference [$flop findITerm $pin] $reference $point
         }
     }
-    if {![llength $loads] || $point eq "" || [distance $point $target] <= $repeat_distance} {
-        continue
+    foreach pin {CLK SCE SCD} {
+        [$flop findITerm $pin] connect [[$neighbour findITerm $pin] getNet]
     }
-    set index [expr {[llength $repeaters] / 2}]
-    set repeater [odb::dbInst_create $block [$db findMaster $repeater_master] eco_repeater_$index]
-    set out [odb::dbNet_create $block eco_repeated_$index]
-    [$repeater findITerm A] connect $net
-    [$repeater findITerm X] connect $out
-    foreach iterm $loads {
-        $iterm disconnect
-        $iterm connect $out
+    lappend touched [$neighbour getName]
+    set link [$neighbour findITerm SCD]
+    $link disconnect
+    $link connect [[$flop findITerm Q] getNet]
+    set after [chain_length $neighbour]
+    say [format "%s (%s) ahead of %s on %s, %.1f um away; chain of %d flops, %d before" $name $master \
+        [$neighbour getName] [[[$neighbour findITerm CLK] getNet] getName] [expr {$best / 1000.0}] $after $before]
+    if {$after != $before + 1 || $after > 600} {
+        error "eco: the scan chain of $name has $after flops"
     }
-    lappend repeaters $repeater $point
-    say [format "%s repeated by eco_repeater_%d (%s) from %.1f um off the target" $name $index $repeater_master \
-        [expr {[distance $point $target] / 1000.0}]]
 }
 
-set q [eco_net $q_name]
-set scan_link [$neighbour findITerm SCD]
-$scan_link disconnect
-$scan_link connect $q
-foreach iterm $moved {
+# --- new cells and moved pins -----------------------------------------
+
+foreach item $eco_cells {
+    lassign $item name master pins
+    set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+    lappend created $inst
+    dict for {pin reference} $pins {
+        connect_reference [$inst findITerm $pin] $reference [dict get $target $name]
+    }
+}
+foreach item $eco_reconnect {
+    lassign $item inst_name pin reference
+    set inst [find_inst $inst_name]
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+        error "eco: $inst_name has no pin $pin"
+    }
+    set from [expr {[$iterm getNet] eq "NULL" ? "nothing" : [[$iterm getNet] getName]}]
+    connect_reference $iterm $reference [centre $inst]
+    lappend touched $inst_name
+    say "$inst_name/$pin moves from $from to [[$iterm getNet] getName]"
+}
+
+# A driver whose net takes the new function moves to a net of its own,
+# which the new logic reads, and the new logic drives the released net.
+foreach item $eco_insert {
+    lassign $item driver_name pin net_name old_reference new_reference
+    set iterm [[find_inst $driver_name] findITerm $pin]
+    set released [$iterm getNet]
+    set old [base_net $old_reference]
     $iterm disconnect
-    $iterm connect $q
+    $iterm connect $old
+    set new [base_net $new_reference]
+    foreach other [$new getITerms] {
+        $other disconnect
+        $other connect $released
+    }
+    odb::dbNet_destroy $new
+    lappend touched $driver_name
+    say "$driver_name/$pin moves from [$released getName] to [$old getName]; the new logic drives [$released getName]"
 }
 global_connect
+set touched [lsort -unique $touched]
+say "released cells whose pins change: [llength $touched] ([join $touched { }])"
 
 # Each cell takes the run of fillers nearest the target in the rows around
 # it that is wide enough; the fillers where it stands go.
@@ -478,55 +581,73 @@ proc place_in_window {block inst target window} {
     return $removed
 }
 
+
 set removed {}
 foreach inst $created {
-    lappend removed {*}[place_cell $block $inst $target]
+    lappend removed {*}[place_cell $block $inst [dict get $target [$inst getName]]]
 }
 foreach {inst point} $repeaters {
     lappend removed {*}[place_cell $block $inst $point]
 }
 say "fillers removed: [llength $removed] ([join $removed { }])"
 
-set after [chain_length $neighbour]
-say "scan chain of [$neighbour getName]: $before flops before, $after after"
-if {$after != $before + 1 || $after > 600} {
-    error "eco: the scan chain has $after flops"
-}
-
 # --- routing ----------------------------------------------------------
 
+# The changed nets are routed in a session of their own with every other
+# net held as a special net (flow/combiner_eco/held_nets.py), since the
+# router moves other nets' wires whatever their type. A held net that
+# stays in a fault with a new wire is routed too in the next round.
 set_routing_layers -signal met1-met5 -clock met3-met5
 set dirty [route_eco::dirty_nets $block $state]
 set names [lsort [lmap net [dict values $dirty] {$net getName}]]
 say "[dict size $dirty] nets to route: [join $names { }]"
 say "[route_eco::remove_wires $dirty] wires removed"
-global_route -end_incremental
 
-set ::all_args [list -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1]
-route_eco::route $block
-
+set results $::env(RESULTS_DIR)
 for {set round 1} {$round <= 3} {incr round} {
-    set nets [route_eco::antenna_nets]
-    say "antenna: $nets nets break the rule after routing"
-    if {$nets == 0} {
+    write_def $results/eco_patched.def
+    set out [open $results/eco_route.list w]
+    puts $out [join $names "\n"]
+    close $out
+    say [exec $::env(PYTHON) flow/combiner_eco/held_nets.py hold $results/eco_patched.def \
+        $results/eco_route.list $results/eco_held.def]
+    set ::env(HELD_DEF) $results/eco_held.def
+    set ::env(ROUTED_DEF) $results/eco_routed.def
+    set ::env(ROUTE_ITERATIONS) [expr {$round < 3 ? 12 : 64}]
+    set log $::env(REPORTS_DIR)/eco_held_route_$round.log
+    if {[catch {exec openroad -no_init -no_splash -exit flow/combiner_eco/held_route.tcl > $log 2>@1} message]} {
+        error "eco: the held routing stopped, see $log: $message"
+    }
+    set in [open $::env(REPORTS_DIR)/eco_held_drc.rpt]
+    set report [read $in]
+    close $in
+    set faults [regexp -all {violation type:} $report]
+    set held {}
+    foreach {match first second} [regexp -all -inline {srcs: net:(\S+) net:(\S+)} $report] {
+        foreach name [list $first $second] {
+            if {[lsearch -exact $names $name] < 0 && [lsearch -exact $held $name] < 0} {
+                lappend held $name
+            }
+        }
+    }
+    say "held routing, round $round: $faults faults left, [llength $held] held nets in them"
+    if {$faults == 0} {
         break
     }
-    set state [route_eco::snapshot $block]
-    say "diodes, round $round: [route_eco::diodes $block] cells added"
-    set dirty [route_eco::dirty_nets $block $state]
-    say "diodes, round $round: [dict size $dirty] nets to route, [route_eco::remove_wires $dirty] wires removed"
-    route_eco::route $block
+    if {$round == 3} {
+        error "eco: the held routing leaves $faults faults"
+    }
+    foreach name $held {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            set net [find_net [string map {[ \\[ ] \\]} $name]]
+        }
+        lappend names $name
+        dict set dirty $name $net
+        route_eco::remove_wires [dict create $name $net]
+    }
+    say "routed with the new nets from round [expr {$round + 1}]: [join $held { }]"
 }
-if {[route_eco::antenna_nets] != 0} {
-    error "eco: antenna violations remain"
-}
-if {![design_is_routed]} {
-    error "eco: the design has unrouted nets"
-}
-
-# the rest of each run given way again
-filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
-check_placement
-global_connect
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-say "6_1_fill.odb written"
+say [exec $::env(PYTHON) flow/combiner_eco/held_nets.py splice $results/eco_patched.def $results/eco_routed.def \
+    $results/eco_route.list $results/eco_spliced.def]
+say "[llength $names] nets routed again: [join [lsort $names] { }]"

@@ -3,7 +3,7 @@
 # reStructuredText table on stdout and as boxes for the layout picture.
 #   ODB    the database
 #   BOXES  file for flow/combiner_eco/eco_image.py
-#   CELLS  the Tcl list that flow/combiner_eco/netlist_diff.py wrote
+#   CELLS  the Tcl lists that flow/combiner_eco/netlist_patch.py wrote
 read_db $::env(ODB)
 set block [ord::get_db_block]
 source $::env(CELLS)
