@@ -1,6 +1,29 @@
 --- a/tests/unit/ring/ring_tb.sv
 +++ b/tests/unit/ring/ring_tb.sv
-@@ -465,6 +465,56 @@
+@@ -402,16 +402,18 @@
+         recorded = c;
+     end
+ 
+-    // payload may change only while the bridge is ready
++    // payload may change only while the bridge is idle
++    // Idle means no access waiting, acknowledged or active. A core reset seen
++    // by the ring side does not stop the loads, so it is not part of the test.
+     reg [48:0] payload_ring;
+-    reg        ready_before;
++    reg        idle_before;
+     integer    payload_errors = 0;
+ 
+     always @(posedge ring_clk) begin
+-        ready_before = u_bridge.ready;
++        idle_before = !u_bridge.waiting && !u_bridge.ack_ring && !u_bridge.active_ring;
+         payload_ring = {bus_we, bus_addr, bus_wdata};
+         #1;
+-        if (!ready_before && {bus_we, bus_addr, bus_wdata} !== payload_ring)
++        if (!idle_before && {bus_we, bus_addr, bus_wdata} !== payload_ring)
+             payload_errors = payload_errors + 1;
+     end
+ 
+@@ -465,6 +467,58 @@
          end
      end
  
@@ -13,6 +36,7 @@
 +    real    ring_edge_time = -1.0;
 +    reg     seen_at [0:HISTORY-1];
 +    reg     done_at [0:HISTORY-1];
++    reg     ack_at [0:HISTORY-1];
 +    reg     copy_watch = 1'b0;
 +    integer copy_errors = 0;
 +    integer copy_rises = 0;
@@ -26,6 +50,7 @@
 +        ring_edge_time = $realtime;
 +        seen_at[ring_edges] = core_in_reset;
 +        done_at[ring_edges] = brq_done;
++        ack_at[ring_edges] = u_bridge.ack;
 +    end
 +
 +    always @(negedge rst_pin) begin
@@ -57,7 +82,7 @@
      // command pulses
      integer window_clears = 0;
      integer bist_starts = 0;
-@@ -707,6 +757,155 @@
+@@ -707,6 +761,155 @@
          end
      endtask
  
@@ -213,7 +238,169 @@
      // tests
      integer    start;
      integer    start2;
-@@ -1307,6 +1506,21 @@
+@@ -727,13 +930,13 @@
+     reg [31:0] data2;
+     reg [15:0] header;
+     reg [1:0]  control_value;
+-    real       reset_time;
+-    real       done_time;
+     integer    ack_forced = 0;
+-
+-    always @(posedge ring_clk)
+-        if (brq_done && !brq_write)
+-            done_time = $realtime;
++    integer    ack_edge;
++    integer    reset_edge;
++    reg [1:0]  read_expected;
++    real       reset_delay;
++    integer    reads_completed = 0;
++    integer    reads_failed = 0;
+ 
+     initial begin
+         if ($test$plusargs("plant"))
+@@ -1194,17 +1397,19 @@
+         expect_reg(16'hFF00, 32'd0, "both sticky bits cleared");
+ 
+         // core reset at many phases of a register read
+-        // A read may complete only if the ring side saw the acknowledge before
+-        // the core reset was asserted.
++        // The acknowledge reaches the ring side two edges after the first flop
++        // takes it, and the read completes only if that edge comes before the
++        // one at which the ring side samples core_in_reset high. A tie ends
++        // in error, because the sampled reset clears the acknowledge flops.
+         for (offset = 0; offset < 60; offset = offset + 1) begin
+             wait_idle;
++            base = ring_edges;
+             fork
+                 access(OP_READ, 16'h0000, 32'd0, status, data);
+                 begin
+                     wait (brq_valid);
+                     @(posedge ring_clk);
+                     #(offset * 4.1);
+-                    reset_time = $realtime;
+                     rst_pin = 1'b0;
+                     #30;
+                     rst_pin = 1'b1;
+@@ -1212,11 +1417,58 @@
+             join
+             wait_idle;
+             access(OP_FETCH, 16'h0000, 32'd0, status, data);
+-            check((status == DONE) == (done_time < reset_time), "read result against core reset time");
++
++            ack_edge = 0;
++            reset_edge = 0;
++            for (k = base + 2; k <= ring_edges; k = k + 1) begin
++                if (ack_edge == 0 && ack_at[k - 2])
++                    ack_edge = k;
++                if (reset_edge == 0 && seen_at[k])
++                    reset_edge = k;
++            end
++            read_expected = (ack_edge != 0 && ack_edge < reset_edge) ? DONE : ERROR;
++            if (read_expected == DONE)
++                reads_completed = reads_completed + 1;
++            else
++                reads_failed = reads_failed + 1;
++            check(reset_edge != 0 && status == read_expected,
++                  "read result against acknowledge and sampled reset order");
++            if (reset_edge == 0 || status != read_expected)
++                $display("  read at phase %0d from edge %0d: status %0d, acknowledge at edge %0d, reset seen at edge %0d",
++                         offset, base, status, ack_edge, reset_edge);
+             if (status == DONE)
+                 check(data == {16'h0001, 8'h08, 4'h4, 4'd3}, "read data before core reset");
+             write_reg(16'hFF00, 32'd1, DONE);
+         end
++        check(reads_completed > 0 && reads_failed > 0, "core reset phases hit both orders");
++        $display("  read against core reset: %0d completed, acknowledge first, %0d in error",
++                 reads_completed, reads_failed);
++
++        // acknowledge and core reset taken at the same edge
++        // The pin falls 1 ns before the first ring edge after the acknowledge
++        // rises, so the core clears the acknowledge as that edge samples it. A
++        // late resolution to 1 is modelled by setting the first acknowledge
++        // flop just after the edge at which the reset's first flop is set.
++        wait_idle;
++        fork
++            access(OP_READ, 16'h0000, 32'd0, status, data);
++            begin
++                wait (u_bridge.ack);
++                reset_delay = ring_edge_time + 49.0 - $realtime;
++                check(reset_delay > 0.0, "acknowledge more than 1 ns before the ring edge");
++                #(reset_delay);
++                rst_pin = 1'b0;
++                @(posedge ring_clk);
++                #1;
++                u_bridge.u_ack_sync.sync_q1 = 1'b1;
++                #29;
++                rst_pin = 1'b1;
++            end
++        join
++        wait_idle;
++        access(OP_FETCH, 16'h0000, 32'd0, status, data);
++        check(status == ERROR, "read with acknowledge and sampled reset together");
++        write_reg(16'hFF00, 32'd1, DONE);
+ 
+         // short core reset with a commit held off by the solver
+         // The core must not take the old request again after its reset.
+@@ -1267,6 +1519,58 @@
+         wait_idle;
+         check(payload_errors == 0, "forced payload load while busy");
+ 
++        // payload loads forced through a whole access
++        // The loads are held from the edge after the start until the bridge is
++        // idle, so they meet the access waiting, active and acknowledged. In
++        // the second pass a ring reset clears the ring side while the core is
++        // still active.
++        for (a = 0; a < 2; a = a + 1) begin
++            wait_idle;
++            fork
++                solver_hold(80);
++                begin
++                    repeat (3) @(posedge clk);
++                    fork
++                        access(OP_READ, 16'h0104, 32'd0, status, data);
++                        begin
++                            wait (brq_valid);
++                            @(posedge ring_clk);
++                            #1;
++                            force u_bridge.brq_data = 16'hBAD1;
++                            force u_bridge.brq_load_addr = 1'b1;
++                            force u_bridge.brq_load_high = 1'b1;
++                            if (a == 1) begin
++                                repeat (6) @(posedge ring_clk);
++                                #1;
++                                ring_rst_pin = 1'b0;
++                                @(posedge ring_clk);
++                                #1;
++                                ring_rst_pin = 1'b1;
++                            end
++                            for (k = 0; k < 100 && (u_bridge.waiting || u_bridge.ack_ring || u_bridge.active_ring);
++                                 k = k + 1) begin
++                                @(posedge ring_clk);
++                                #1;
++                            end
++                            release u_bridge.brq_data;
++                            release u_bridge.brq_load_addr;
++                            release u_bridge.brq_load_high;
++                        end
++                    join
++                end
++            join
++
++            // A payload that changes under the register file can keep it from
++            // ever acknowledging, so a core reset frees the bridge to go on.
++            if (u_bridge.waiting || u_bridge.ack_ring || u_bridge.active_ring) begin
++                rst_pin = 1'b0;
++                #30;
++                rst_pin = 1'b1;
++            end
++        end
++        check(payload_errors == 0, "forced payload loads until the bridge is idle");
++        wait_idle;
++
+         // slow acknowledge synchronizer
+         // The acknowledge is held high at the ring side for extra cycles after
+         // the core dropped it, as a late metastable resolution would; no new
+@@ -1307,10 +1611,25 @@
              write_reg(16'hFF00, 32'd1, DONE);
          end
  
@@ -235,3 +422,8 @@
          // summary
          check(ring_cycle < HISTORY, "history long enough");
          check(forward_errors == 0 && forward_checks > 1000, "forwarding with latency 2");
+-        check(payload_errors == 0, "payload changes only while ready");
++        check(payload_errors == 0, "payload changes only while the bridge is idle");
+         check(core_hold_errors == 0, "payload and response stable in the core");
+         $display("forwarding checks %0d, errors %0d; payload errors %0d, %0d",
+                  forward_checks, forward_errors, payload_errors, core_hold_errors);
