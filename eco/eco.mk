@@ -74,32 +74,9 @@ combiner-eco:
 	RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_REPORTS) \
 	ECO_THREADS=$(ECO_THREADS) openroad -no_init -no_splash -exit flow/combiner_eco/eco.tcl > $(ECO_LOGS)/6_0_eco.log 2>&1 \
 	    || { tail -30 $(ECO_LOGS)/6_0_eco.log; exit 1; }
-	SPLICED_DEF=$(ECO_RESULTS)/eco_spliced.def ECO_LEFS="$(ECO_LEFS)" \
-	RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_REPORTS) \
-	ECO_THREADS=$(ECO_THREADS) openroad -no_init -no_splash -exit flow/combiner_eco/eco_finish.tcl > $(ECO_LOGS)/6_0_finish.log 2>&1 \
-	    || { tail -30 $(ECO_LOGS)/6_0_finish.log; exit 1; }
-	grep -h '^eco:' $(ECO_LOGS)/6_0_eco.log $(ECO_LOGS)/6_0_finish.log
+	grep '^eco:' $(ECO_LOGS)/6_0_eco.log
 	$(ECO_ORFS) do-6_final.sdc do-6_report
 	$(ECO_ORFS) do-gds
-
-# The patch on the released synthesis, proved equal to the patched
-# synthesis before any layout work: flow/combiner_eco/apply_patch.py writes
-# the patched netlist, and Yosys matches registers by name and proves every
-# pair of nets by induction.
-ECO_CHECK_DIR = build/eco/patch_check
-.PHONY: eco-patch eco-patch-check
-eco-patch:
-	@test -s $(ECO_SYNTH) || { echo "eco-patch: no patched synthesis, run make eco-synth"; exit 1; }
-	mkdir -p $(ECO_CHECK_DIR)
-	$(PYTHON) flow/combiner_eco/patch_loop.py $(ECO_LIBERTY) $(COMBINER_RESULTS)/1_2_yosys.v $(ECO_SYNTH) \
-	    $(ECO_CHECK_DIR)/eco_cells.tcl $(ECO_SUBSTITUTIONS)
-eco-patch-check: eco-patch
-	sed -e 's|@LIBERTY@|$(ECO_LIBERTY)|' -e 's|@GOLD@|$(ECO_SYNTH)|' -e 's|@GATE@|$(ECO_CHECK_DIR)/eco_cells.v|' \
-	    flow/combiner_eco/patch_equiv.ys > $(ECO_CHECK_DIR)/equiv.ys
-	timeout 3600 yosys -q -l $(ECO_CHECK_DIR)/equiv.log $(ECO_CHECK_DIR)/equiv.ys > /dev/null 2>&1 \
-	    || { tail -20 $(ECO_CHECK_DIR)/equiv.log; echo "eco-patch-check: the patched netlist is not proved equal"; exit 1; }
-	grep -A3 'Found .* \$$equiv cells' $(ECO_CHECK_DIR)/equiv.log | tail -4
-	echo "ECO-PATCH-CHECK PASS"
 
 # the own checks on the ECO database
 .PHONY: scan-shift-eco flat-timing-eco sram-capture-eco

@@ -48,12 +48,17 @@ step beam-bench signoff_step signoff/beam.toml "$out/beam.bench" --only lock,des
 # no control output unknown after reset
 step four-state make --no-print-directory four-state
 
-# release 1.1 on the patched copy: its bench, mutants and coverage, the
-# four-state check, and the new bench run failing on release 1.0's RTL
+# release 1.2 on the patched copy: its bench, mutants and coverage, the
+# four-state check, the ring unit test, and each repair's run failing on
+# the release it mends
 step eco-source make --no-print-directory eco-source
 step combiner-eco-bench signoff_step signoff/combiner_eco.toml "$out/combiner_eco.bench" --only lock,design,bench,mutants,coverage
 step four-state-eco make --no-print-directory four-state-eco
+step eco-unit make --no-print-directory eco-unit
+step eco-unit-fault make --no-print-directory eco-unit-fault
 step eco-fault make --no-print-directory eco-fault
+step eco-repairs-fault make --no-print-directory eco-repairs-fault
+step eco-repairs-bench make --no-print-directory eco-repairs-bench
 
 # the partition through global placement, and its constraints on that database
 step beam-place make --no-print-directory beam-place

@@ -88,7 +88,7 @@ step four-state make --no-print-directory four-state
 step idle-power make --no-print-directory idle-power IDLE_POWER_STAGE=final
 finish_background combiner-signoff
 
-# release 1.1: the ECO on release 1.0's routed top, its sign-off beside the
+# release 1.2: the ECO on release 1.0's routed top, its sign-off beside the
 # own checks on its database, then the views of all levels
 step eco-source make --no-print-directory eco-source
 step eco-synth make --no-print-directory eco-synth FLOW_CORES="$combiner_cores"

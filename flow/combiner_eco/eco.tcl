@@ -593,10 +593,12 @@ say "fillers removed: [llength $removed] ([join $removed { }])"
 
 # --- routing ----------------------------------------------------------
 
-# The changed nets are routed in a session of their own with every other
-# net held as a special net (flow/combiner_eco/held_nets.py), since the
-# router moves other nets' wires whatever their type. A held net that
-# stays in a fault with a new wire is routed too in the next round.
+# With ECO_HELD_ROUTING set, the changed nets are routed in a session of
+# their own with every other net held as a special net
+# (flow/combiner_eco/held_nets.py), since the router moves other nets' wires
+# whatever their type; a held net that stays in a fault with a new wire may
+# change in the next round. On release 1.2's change that did not close in
+# three rounds (run record Top ECO, release 1.2), so it is off by default.
 set_routing_layers -signal met1-met5 -clock met3-met5
 set dirty [route_eco::dirty_nets $block $state]
 set names [lsort [lmap net [dict values $dirty] {$net getName}]]
@@ -604,7 +606,9 @@ say "[dict size $dirty] nets to route: [join $names { }]"
 say "[route_eco::remove_wires $dirty] wires removed"
 
 set results $::env(RESULTS_DIR)
-for {set round 1} {$round <= 3} {incr round} {
+set faults -1
+set rounds [expr {[info exists ::env(ECO_HELD_ROUTING)] && $::env(ECO_HELD_ROUTING) ? 3 : 0}]
+for {set round 1} {$round <= $rounds} {incr round} {
     write_def $results/eco_patched.def
     set out [open $results/eco_route.list w]
     puts $out [join $names "\n"]
@@ -625,7 +629,9 @@ for {set round 1} {$round <= 3} {incr round} {
     set held {}
     foreach {match first second} [regexp -all -inline {srcs: net:(\S+) net:(\S+)} $report] {
         foreach name [list $first $second] {
-            if {[lsearch -exact $names $name] < 0 && [lsearch -exact $held $name] < 0} {
+            set name [string map {\\ {}} $name]
+            if {[lsearch -exact $names $name] < 0 && [lsearch -exact $held $name] < 0
+                && $name ni {VDD VSS}} {
                 lappend held $name
             }
         }
@@ -634,20 +640,59 @@ for {set round 1} {$round <= 3} {incr round} {
     if {$faults == 0} {
         break
     }
-    if {$round == 3} {
-        error "eco: the held routing leaves $faults faults"
+    if {$round == $rounds} {
+        break
     }
-    foreach name $held {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} {
-            set net [find_net [string map {[ \\[ ] \\]} $name]]
-        }
-        lappend names $name
-        dict set dirty $name $net
-        route_eco::remove_wires [dict create $name $net]
-    }
-    say "routed with the new nets from round [expr {$round + 1}]: [join $held { }]"
+    # the held nets in faults keep their wires and may now be changed
+    lappend names {*}$held
+    say "free to change from round [expr {$round + 1}]: [join $held { }]"
 }
-say [exec $::env(PYTHON) flow/combiner_eco/held_nets.py splice $results/eco_patched.def $results/eco_routed.def \
-    $results/eco_route.list $results/eco_spliced.def]
-say "[llength $names] nets routed again: [join [lsort $names] { }]"
+if {$faults == 0} {
+    say [exec $::env(PYTHON) flow/combiner_eco/held_nets.py splice $results/eco_patched.def $results/eco_routed.def \
+        $results/eco_route.list $results/eco_spliced.def]
+    say "[llength $names] nets routed again: [join [lsort $names] { }]"
+    set log $::env(REPORTS_DIR)/eco_finish.log
+    set ::env(SPLICED_DEF) $results/eco_spliced.def
+    if {[catch {exec openroad -no_init -no_splash -exit flow/combiner_eco/eco_finish.tcl > $log 2>@1} message]} {
+        error "eco: the finishing session stopped, see $log: $message"
+    }
+    say "finishing session: [exec grep {^eco:} $log]"
+    exit
+}
+
+# The held routing did not close, so the router routes the changed nets in
+# this session, free to move their neighbours.
+if {$rounds} {
+    say "held routing leaves $faults faults after $rounds rounds; the changed nets are routed with their neighbours free"
+}
+global_route -end_incremental
+set ::all_args [list -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1]
+route_eco::route $block
+
+for {set round 1} {$round <= 3} {incr round} {
+    set nets [route_eco::antenna_nets]
+    say "antenna: $nets nets break the rule after routing"
+    if {$nets == 0} {
+        break
+    }
+    # the diodes need free sites; the fillers come back at the end
+    remove_fillers
+    set state [route_eco::snapshot $block]
+    say "diodes, round $round: [route_eco::diodes $block] cells added"
+    set dirty [route_eco::dirty_nets $block $state]
+    say "diodes, round $round: [dict size $dirty] nets to route, [route_eco::remove_wires $dirty] wires removed"
+    route_eco::route $block
+}
+if {[route_eco::antenna_nets] != 0} {
+    error "eco: antenna violations remain"
+}
+if {![design_is_routed]} {
+    error "eco: the design has unrouted nets"
+}
+
+# the rest of each run given way again
+filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+check_placement
+global_connect
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+say "6_1_fill.odb written"

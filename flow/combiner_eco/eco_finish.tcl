@@ -22,6 +22,7 @@ for {set round 1} {$round <= 3} {incr round} {
     if {$nets == 0} {
         break
     }
+    remove_fillers
     set state [route_eco::snapshot $block]
     global_route -start_incremental
     puts "eco: diodes, round $round: [route_eco::diodes $block] cells added"
