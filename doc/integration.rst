@@ -19,14 +19,15 @@ and roots, boundary slacks, SRAM paths and scan chains below are all taken
 from run V, and each generated table is named with the command that wrote
 it. Commit 9207d7f added five clock gates at the top (section Clocks).
 
-Release 1.1 is release 1.0's layout with a functional ECO in the snapshot
-block (specification, Release 1.1): a register, three cells of its enable
-logic and one repeater in the spine, with no pin, macro or released cell
-moved. The pins, macros and clock roots below hold for it unchanged, and one
-top scan chain holds 557 flops instead of 556.
+Release 1.2 is release 1.0's layout with one functional ECO in the
+snapshot, the ring bridge, the QR array's copy control and the timing block
+(specification, Release 1.2): three registers, their logic and three
+repeaters, with no pin, macro or released cell moved. The pins, macros and
+clock roots below hold for it unchanged; one top ``clk`` scan chain holds
+557 flops instead of 556 and the ``ring_clk`` chain 140 instead of 138.
 
 ``make handoff`` writes the views of each level under ``build/handoff``, those
-of release 1.1 in ``build/handoff/combiner_eco``: GDS, LEF, Liberty at ss, tt
+of release 1.2 in ``build/handoff/combiner_eco``: GDS, LEF, Liberty at ss, tt
 and ff, the netlist with its antenna diodes, SPEF for each corner and one SDC
 for each mode. Each SDC stands alone. Its port delays name the register clock
 pin nearest the mean arrival of the routed tree as their reference pin, and

@@ -965,8 +965,9 @@ chains through the top, bits 24 to 48 are 25 ``clk`` chains and bit 49 is the
 ``ring_clk`` chain. No chain ends on the first stage of a synchronizer. The
 frozen RTL has 13,880 flops on ``clk``, so its 25 chains hold 555 or 556
 flops each, over the planning limit of 550 and under the limit of 600, and
-the ``ring_clk`` chain holds 138. Release 1.1 adds one ``clk`` flop, so one
-chain holds 557. Each partition chain holds 194 or 195. The
+the ``ring_clk`` chain holds 138. Release 1.2 adds one ``clk`` flop and two
+``ring_clk`` flops, so one ``clk`` chain holds 557 and the ``ring_clk`` chain
+140. Each partition chain holds 194 or 195. The
 floorplan check (``make floorplan-check``) fails on a chain over 600 and
 prints the chains over 550 as a note, since the planning limit did its work
 when the width was fixed.
@@ -1046,41 +1047,52 @@ The RTL is frozen at commit d1fc546. The partition outline is fixed at 500 x
 commit, and the die is 3,500 x 1,750 um. After the freeze an RTL change needs
 a reason from a report, a review or a failing test.
 
-Release 1.1
+Release 1.2
 -----------
 
-Release 1.1 changes one thing: ``snapshot`` takes ``SNAP_EN`` once for each
-vector, into the register ``snap_en_vector`` at the end of the cycle in which
-beat 0 is at T1, and both the offer at beat 3 and the QR array's clock
-request from beat 1 use that register. Interface (Register map) gives the outcome of a
-``CONTROL`` write in each beat.
+Release 1.2 is release 1.0's routed layout with four RTL changes put in as
+one functional ECO (``make combiner-eco``):
 
-In release 1.0 the clock request used ``SNAP_EN`` at beats 1 to 3 and the
-offer used it at beat 3. A write whose new value was first seen at T1 in the
-cycle of beat 3 set ``SNAP_EN`` after the request had been sampled, so with
-the array idle the offer was decided while the QR gate was closed, against
-the rule of Clock gating (review finding C7). The ring is asynchronous to
-the core, so software cannot keep a write out of that cycle. In the bench
-run ``test=clear,then=snap_enable``, which sweeps the write across a vector
-(run record Snapshot enable across the beats), release 1.0 fails the offer
-assertion in that one step. With the assertion off the vector is
-accepted, and the weights and beam samples still match the model, because
-the array had stopped while ready and its ``snap_ready`` still held. On
-beats 1 and 2, and on beat 3 with the array busy, release 1.0 decides with
-the QR gate open, and the vector in flight follows the new value.
+* ``snapshot`` takes ``SNAP_EN`` once for each vector, into the register
+  ``snap_en_vector`` at the end of the cycle in which beat 0 is at T1, and
+  both the offer at beat 3 and the QR array's clock request from beat 1 use
+  that register (Snapshot window).
+* The ring bridge takes the core reset through the synchronizer
+  ``u_ring_bridge.u_core_reset_seen``, and an accepted core access that a
+  core reset cuts before its start ends in error (interface, Register ring).
+* A copy that the solver asks for while a rebuild clears or replays the
+  factor is answered without a copy (Rebuild).
+* A marker clears the timing block's copy of the complete flags at once, and
+  a swap is due from the strobe that requests a solve (Solver and weight
+  load).
 
-Release 1.1 is release 1.0's routed layout with the change put in as a
-functional ECO (``make combiner-eco``). The register and its enable logic
-are taken from the synthesis of the changed RTL. The register becomes a scan
-flop on the clk leaf of ``u_snapshot.decim_count[1]`` and stands before it
-in its scan chain, which then holds 557 flops, and the snapshot's load of
-``SNAP_EN`` (``_093472_``) moves to the new register. The T1 first-beat bit
-reaches the new logic from the buffered net that already serves the
-snapshot's beat counter, 1,553 um to the west, through a ``buf_8`` repeater
-placed at that net's nearest pin. Each new cell stands in a run of fillers
-that no other net's met1 crosses, so 11 fillers give way and no released cell
-moves. The 12 nets whose pins change are routed again, and the router also
-moves 11 neighbouring nets to clear its new wires (Top ECO, release 1.1).
+``rtl/`` stays as released, so ``make`` rebuilds release 1.0, and the
+changes are patches in ``eco/`` applied to a copy. The two syntheses map
+unchanged logic differently, so ``flow/combiner_eco/netlist_patch.py``
+matches the nets of the released and the patched synthesis by their values
+in simulation. Nets that the patched RTL keeps by name mark where a function
+is replaced: the loads of the released net with the old function move to
+the new one, or the new logic drives that net in place of its driver. Each
+register input that still differs is then served by a released net with the
+same values, by its released driver with other inputs, or by copies of the
+patched cells. ``flow/combiner_eco/patch_loop.py`` simulates the patched
+netlist against the patched synthesis on fresh random patterns and makes
+the patch again with any pattern that tells an input apart, until none does.
+Simulation proves nothing; the proof is sign-off's equivalence check, which
+run Z does not pass (Top ECO, release 1.2).
+
+The patch of run Z adds three registers (``snap_en_vector`` and the two
+stages of ``u_ring_bridge.u_core_reset_seen``), 57 cells and three
+``buf_8`` repeaters on inputs whose nearest copy lies 335 to 967 um from the
+new cells, moves 64 pins of released cells to other nets, and lets new logic
+drive the released copy-request net in place of its driver. The registers
+become scan flops ahead of a neighbour on their clock leaf: one ``clk``
+chain then holds 557 flops and the ``ring_clk`` chain 140. Each new cell
+stands in a run of fillers that no other net's met1 crosses, so 98 fillers
+give way and no released cell moves. The 146 nets whose pins change are
+routed again, 44 antenna diodes join 12 of the new wires, and the router
+also moves neighbouring nets to clear its new wires (Top ECO, release
+1.2).
 
 .. generated by flow/combiner_eco/eco_cells.tcl
 
@@ -1091,24 +1103,255 @@ moves 11 neighbouring nets to clear its new wires (Top ECO, release 1.1).
      - cell
      - x (um)
      - y (um)
+   * - ``u_ring_bridge.u_core_reset_seen.sync_q2$_DFF_PN0_``
+     - ``sky130_fd_sc_hd__sdfrtp_1``
+     - 2617.86
+     - 845.92
+   * - ``u_ring_bridge.u_core_reset_seen.sync_q1$_DFF_PN0_``
+     - ``sky130_fd_sc_hd__sdfrtp_1``
+     - 2591.64
+     - 726.24
    * - ``u_snapshot.snap_en_vector$_DFFE_PN0P_``
      - ``sky130_fd_sc_hd__sdfrtp_1``
-     - 2,628.90
-     - 1,000.96
+     - 2437.54
+     - 1030.88
    * - ``eco_0``
-     - ``sky130_fd_sc_hd__inv_1``
-     - 2,589.80
-     - 1,036.32
+     - ``sky130_fd_sc_hd__nand2_1``
+     - 2607.74
+     - 1175.04
    * - ``eco_1``
-     - ``sky130_fd_sc_hd__a21oi_1``
-     - 2,570.48
-     - 1,049.92
+     - ``sky130_fd_sc_hd__inv_1``
+     - 2458.70
+     - 1077.12
    * - ``eco_2``
-     - ``sky130_fd_sc_hd__a31oi_1``
-     - 2,567.72
-     - 1,049.92
+     - ``sky130_fd_sc_hd__nor2_1``
+     - 2374.06
+     - 1036.32
+   * - ``eco_3``
+     - ``sky130_fd_sc_hd__nand3_1``
+     - 2171.20
+     - 1030.88
+   * - ``eco_4``
+     - ``sky130_fd_sc_hd__inv_1``
+     - 2627.06
+     - 919.36
+   * - ``eco_5``
+     - ``sky130_fd_sc_hd__nor2_1``
+     - 2489.52
+     - 1009.12
+   * - ``eco_6``
+     - ``sky130_fd_sc_hd__nor2_1``
+     - 2420.06
+     - 1030.88
+   * - ``eco_7``
+     - ``sky130_fd_sc_hd__nand2_1``
+     - 2398.90
+     - 1041.76
+   * - ``eco_8``
+     - ``sky130_fd_sc_hd__nand2_1``
+     - 2444.44
+     - 1020.00
+   * - ``eco_9``
+     - ``sky130_fd_sc_hd__o21ai_0``
+     - 1695.56
+     - 965.60
+   * - ``eco_10``
+     - ``sky130_fd_sc_hd__nand3b_1``
+     - 2308.28
+     - 1025.44
+   * - ``eco_11``
+     - ``sky130_fd_sc_hd__inv_1``
+     - 2389.70
+     - 1020.00
+   * - ``eco_12``
+     - ``sky130_fd_sc_hd__o21ai_0``
+     - 2631.20
+     - 726.24
+   * - ``eco_13``
+     - ``sky130_fd_sc_hd__nand2_1``
+     - 2627.06
+     - 946.56
+   * - ``eco_14``
+     - ``sky130_fd_sc_hd__inv_1``
+     - 2621.54
+     - 946.56
+   * - ``eco_15``
+     - ``sky130_fd_sc_hd__nor2_1``
+     - 2646.38
+     - 911.20
+   * - ``eco_16``
+     - ``sky130_fd_sc_hd__nand2_1``
+     - 2619.24
+     - 946.56
+   * - ``eco_17``
+     - ``sky130_fd_sc_hd__inv_2``
+     - 2620.16
+     - 954.72
+   * - ``eco_18``
+     - ``sky130_fd_sc_hd__nor2_1``
+     - 2624.76
+     - 894.88
+   * - ``eco_19``
+     - ``sky130_fd_sc_hd__nor2_1``
+     - 2612.34
+     - 949.28
+   * - ``eco_20``
+     - ``sky130_fd_sc_hd__o21ai_0``
+     - 2616.94
+     - 954.72
+   * - ``eco_21``
+     - ``sky130_fd_sc_hd__nor2_1``
+     - 2654.20
+     - 960.16
+   * - ``eco_22``
+     - ``sky130_fd_sc_hd__nand3b_1``
+     - 2634.88
+     - 913.92
+   * - ``eco_23``
+     - ``sky130_fd_sc_hd__o21a_1``
+     - 2656.50
+     - 919.36
+   * - ``eco_24``
+     - ``sky130_fd_sc_hd__nor2_1``
+     - 2655.58
+     - 911.20
+   * - ``eco_25``
+     - ``sky130_fd_sc_hd__o21ai_0``
+     - 2627.98
+     - 726.24
+   * - ``eco_26``
+     - ``sky130_fd_sc_hd__nor3_1``
+     - 2622.92
+     - 919.36
+   * - ``eco_27``
+     - ``sky130_fd_sc_hd__nor3_1``
+     - 2642.70
+     - 911.20
+   * - ``eco_28``
+     - ``sky130_fd_sc_hd__a31o_2``
+     - 2650.06
+     - 911.20
+   * - ``eco_29``
+     - ``sky130_fd_sc_hd__nand2_1``
+     - 2644.08
+     - 971.04
+   * - ``eco_30``
+     - ``sky130_fd_sc_hd__inv_1``
+     - 2669.38
+     - 946.56
+   * - ``eco_31``
+     - ``sky130_fd_sc_hd__inv_2``
+     - 2640.86
+     - 911.20
+   * - ``eco_32``
+     - ``sky130_fd_sc_hd__o21ai_0``
+     - 2656.96
+     - 960.16
+   * - ``eco_33``
+     - ``sky130_fd_sc_hd__inv_2``
+     - 2642.70
+     - 976.48
+   * - ``eco_34``
+     - ``sky130_fd_sc_hd__nand3_1``
+     - 2646.38
+     - 971.04
+   * - ``eco_35``
+     - ``sky130_fd_sc_hd__nand2_1``
+     - 2670.30
+     - 949.28
+   * - ``eco_36``
+     - ``sky130_fd_sc_hd__o21ai_0``
+     - 2660.64
+     - 960.16
+   * - ``eco_37``
+     - ``sky130_fd_sc_hd__nand3_1``
+     - 2651.90
+     - 971.04
+   * - ``eco_38``
+     - ``sky130_fd_sc_hd__o21ai_0``
+     - 2666.62
+     - 960.16
+   * - ``eco_39``
+     - ``sky130_fd_sc_hd__inv_2``
+     - 2650.06
+     - 973.76
+   * - ``eco_40``
+     - ``sky130_fd_sc_hd__o21ai_0``
+     - 2681.34
+     - 946.56
+   * - ``eco_41``
+     - ``sky130_fd_sc_hd__nand2_1``
+     - 2684.10
+     - 946.56
+   * - ``eco_42``
+     - ``sky130_fd_sc_hd__inv_1``
+     - 2656.96
+     - 976.48
+   * - ``eco_43``
+     - ``sky130_fd_sc_hd__a21oi_1``
+     - 2643.62
+     - 973.76
+   * - ``eco_44``
+     - ``sky130_fd_sc_hd__nand3_1``
+     - 2639.48
+     - 971.04
+   * - ``eco_45``
+     - ``sky130_fd_sc_hd__o211ai_1``
+     - 2640.86
+     - 973.76
+   * - ``eco_46``
+     - ``sky130_fd_sc_hd__nor3_1``
+     - 2617.86
+     - 919.36
+   * - ``eco_47``
+     - ``sky130_fd_sc_hd__nor3_1``
+     - 2606.82
+     - 919.36
+   * - ``eco_48``
+     - ``sky130_fd_sc_hd__nor3_1``
+     - 2603.14
+     - 919.36
+   * - ``eco_49``
+     - ``sky130_fd_sc_hd__nor3_1``
+     - 2599.00
+     - 919.36
+   * - ``eco_50``
+     - ``sky130_fd_sc_hd__nand2_1``
+     - 2627.06
+     - 1088.00
+   * - ``eco_51``
+     - ``sky130_fd_sc_hd__inv_2``
+     - 2631.20
+     - 984.64
+   * - ``eco_52``
+     - ``sky130_fd_sc_hd__o21ai_0``
+     - 2628.90
+     - 1000.96
+   * - ``eco_53``
+     - ``sky130_fd_sc_hd__inv_2``
+     - 2579.22
+     - 622.88
+   * - ``eco_54``
+     - ``sky130_fd_sc_hd__nand2_1``
+     - 1845.98
+     - 864.96
+   * - ``eco_55``
+     - ``sky130_fd_sc_hd__nand2_1``
+     - 2317.94
+     - 976.48
+   * - ``eco_56``
+     - ``sky130_fd_sc_hd__o21ai_0``
+     - 2361.18
+     - 998.24
    * - ``eco_repeater_0``
      - ``sky130_fd_sc_hd__buf_8``
-     - 1,105.38
-     - 1,101.60
-
+     - 1105.38
+     - 1101.60
+   * - ``eco_repeater_1``
+     - ``sky130_fd_sc_hd__buf_8``
+     - 2552.54
+     - 935.68
+   * - ``eco_repeater_2``
+     - ``sky130_fd_sc_hd__buf_8``
+     - 2618.78
+     - 1020.00

@@ -268,3 +268,23 @@ hold at the fast corner. The record of each run is beside this table.
      - as runs V and W
      - commit 06d7625, pulled to cfbc8c8 before the ECO steps; top DEF equal to run V's, ECO DEF equal to run W's; partition and top SIGNOFF PASS
      - ``combiner_eco.rst``
+   * - release 1.0 built again, run Y
+     - both
+     - RTL to GDS at both levels (``make beam-final beam-abstract combiner-final``)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not signed off on this build
+     - empty build folder; not compared with run V, whose files are not kept
+     - ``combiner_eco_1_2.rst``
+   * - release 1.2 ECO on run Y's database, run Z (trial Z0 with held routing before it)
+     - combiner
+     - ECO to GDS, sign-off (recorded)
+     - -21.033
+     - -13,910 (2,895 endpoints)
+     - -0.044 (4 endpoints)
+     - 0
+     - LVS error (no partition sign-off on run Y); slew and capacitance faults on two new nets
+     - 107 cells added, 0 moved, 417 nets routed again (161 planned, pending); SIGNOFF FAIL
+     - ``combiner_eco_1_2.rst``

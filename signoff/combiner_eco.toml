@@ -112,7 +112,7 @@ reason = "handshake bits of the ring bridge, each through sync_bit"
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_bridge.payload_addr", "u_ring_bridge.payload_wdata", "u_ring_bridge.payload_we"]
-reason = "loaded only while the bridge is ready and held for the whole access; the core takes them under bus_req, which follows the synchronised request"
+reason = "loaded only while the bridge is idle, with no access waiting, acknowledged or active, and held for the whole access; the core takes them under bus_req, which follows the synchronised request"
 
 [[crossing]]
 scheme = "qualified"
@@ -130,7 +130,7 @@ reason = "in scan, test_mode bypasses the reset synchronisers and the pins reset
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func", "bist"]
-reason = "asserted asynchronously, released through reset_sync in its own domain"
+reason = "asserted asynchronously, released through reset_sync in its own domain; on the ring side exactly one register, the first stage of the synchroniser u_ring_bridge.u_core_reset_seen, takes the core reset's assertion as data, and every other ring register takes only that synchroniser's output; the assertion clears only the ring reset synchroniser of the core reset and the bridge's request bit, whose output goes to the core side alone"
 
 # The grid is fed at both ends of each met5 strap, on the west and east die
 # edges. Written by flow/combiner/power_sources.tcl from the floorplan.
@@ -143,25 +143,98 @@ synth = "build/flow_combiner_eco/results/sky130hd/combiner/base/1_2_yosys.v"
 odb = "build/flow_combiner_eco/results/sky130hd/combiner/base/6_final.odb"
 gds = "build/flow_combiner_eco/results/sky130hd/combiner/base/6_final.gds"
 
-# Release 1.1 is release 1.0's routed top with the snapshot enable of the
-# vector put in by the ECO stage (flow/combiner_eco/eco.tcl).
+# Release 1.2 is release 1.0's routed top with the changes of eco/ put in
+# by the ECO stage (flow/combiner_eco/eco.tcl): three registers, the new
+# logic and its repeaters, the released cells whose pins move (among them
+# the scan neighbours of the new registers and the driver whose net the
+# new copy request drives), and antenna diodes.
 [frozen]
 start = "build/flow_combiner/results/sky130hd/combiner/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "netlist"]
-except = ["u_snapshot.snap_en_vector*", "eco_*", "_093472_", "u_snapshot.decim_count[1]$_DFFE_PN0P_"]
-reason = "the register of the snapshot enable, its enable logic and the repeater of T1's first-beat bit are new; _093472_, the snapshot's load of SNAP_EN, now takes the new register, and the register stands in the scan chain before u_snapshot.decim_count[1]"
+except = [
+    "u_snapshot.snap_en_vector*",
+    "u_ring_bridge.u_core_reset_seen.*",
+    "eco_*",
+    "_066311_",
+    "_066426_",
+    "_121967_",
+    "place20263",
+    "place20272",
+    "place20292",
+    "place20293",
+    "_072468_",
+    "_072473_",
+    "_093472_",
+    "_110260_",
+    "_113206_",
+    "_113216_",
+    "_122431_",
+    "_122438_",
+    "u_qr.copy_done$_DFF_PN0_",
+    "u_qr.copy_factor[4][0]$_DFFE_PP_",
+    "u_qr.copy_factor[4][10]$_DFFE_PP_",
+    "u_qr.copy_factor[4][11]$_DFFE_PP_",
+    "u_qr.copy_factor[4][12]$_DFFE_PP_",
+    "u_qr.copy_factor[4][13]$_DFFE_PP_",
+    "u_qr.copy_factor[4][14]$_DFFE_PP_",
+    "u_qr.copy_factor[4][15]$_DFFE_PP_",
+    "u_qr.copy_factor[4][16]$_DFFE_PP_",
+    "u_qr.copy_factor[4][17]$_DFFE_PP_",
+    "u_qr.copy_factor[4][18]$_DFFE_PP_",
+    "u_qr.copy_factor[4][19]$_DFFE_PP_",
+    "u_qr.copy_factor[4][1]$_DFFE_PP_",
+    "u_qr.copy_factor[4][20]$_DFFE_PP_",
+    "u_qr.copy_factor[4][21]$_DFFE_PP_",
+    "u_qr.copy_factor[4][22]$_DFFE_PP_",
+    "u_qr.copy_factor[4][23]$_DFFE_PP_",
+    "u_qr.copy_factor[4][24]$_DFFE_PP_",
+    "u_qr.copy_factor[4][25]$_DFFE_PP_",
+    "u_qr.copy_factor[4][26]$_DFFE_PP_",
+    "u_qr.copy_factor[4][27]$_DFFE_PP_",
+    "u_qr.copy_factor[4][28]$_DFFE_PP_",
+    "u_qr.copy_factor[4][29]$_DFFE_PP_",
+    "u_qr.copy_factor[4][2]$_DFFE_PP_",
+    "u_qr.copy_factor[4][30]$_DFFE_PP_",
+    "u_qr.copy_factor[4][31]$_DFFE_PP_",
+    "u_qr.copy_factor[4][32]$_DFFE_PP_",
+    "u_qr.copy_factor[4][33]$_DFFE_PP_",
+    "u_qr.copy_factor[4][34]$_DFFE_PP_",
+    "u_qr.copy_factor[4][35]$_DFFE_PP_",
+    "u_qr.copy_factor[4][3]$_DFFE_PP_",
+    "u_qr.copy_factor[4][4]$_DFFE_PP_",
+    "u_qr.copy_factor[4][5]$_DFFE_PP_",
+    "u_qr.copy_factor[4][6]$_DFFE_PP_",
+    "u_qr.copy_factor[4][7]$_DFFE_PP_",
+    "u_qr.copy_factor[4][8]$_DFFE_PP_",
+    "u_qr.copy_factor[4][9]$_DFFE_PP_",
+    "u_qr.copy_wait$_DFF_PN0_",
+    "u_ring_bridge.u_ack_sync.sync_q1$_DFF_PN0_",
+    "u_ring_bridge.u_ack_sync.sync_q2$_DFF_PN0_",
+    "u_ring_bridge.u_active_sync.sync_q1$_DFF_PN0_",
+    "u_ring_bridge.u_active_sync.sync_q2$_DFF_PN0_",
+    "u_ring_bridge.waiting$_DFFE_PN0P_",
+    "u_ring_node.core_access$_DFFE_PN0P_",
+    "u_ring_node.read_state[1]$_DFF_PN0_",
+    "u_ring_node.read_state[2]$_DFF_PN0_",
+    "u_ring_node.ring_out_data[10]$_DFF_PN0_",
+    "u_ring_node.ring_out_data[3]$_DFF_PN0_",
+    "u_ring_node.write_error$_DFF_PN0_",
+    "u_snapshot.decim_count[5]$_DFFE_PN0P_",
+    "u_timing.complete[0]$_DFF_PN0_",
+    "u_timing.complete[1]$_DFF_PN0_",
+    "u_timing.complete[2]$_DFF_PN0_",
+    "u_timing.complete[3]$_DFF_PN0_",
+    "u_timing.swap_due$_DFFE_PN0P_"
+]
+reason = "the registers, cells and repeaters of the ECO are new, and the listed released cells take new nets on some pins; flow/combiner_eco/eco.tcl prints the list"
 
-# The planned change: the register and the three cells of its enable logic
-# from the patched synthesis, and one repeater on T1's first-beat bit, whose
-# nearest copy lies 1,550 um from the new cells (1.058 ns of slew at ss
-# without it); no released cell moves; and the twelve nets whose pins
-# change are routed again: the register's input and output, the two inner
-# nets of its enable logic, the repeater's output, SNAP_EN, T1's valid and
-# first-beat bits, the clock leaf, the reset, the scan enable and the scan
-# link into the register.
+# The planned change: the patch's 3 registers and 57 cells, 3 repeaters of
+# long inputs and 44 antenna diodes on the 12 new wires that break the rule;
+# no released cell moves; and the 146 nets whose pins the patch changes and
+# the 15 that the diodes join are routed again.
 [[goal]]
 figure = "cells_added"
-max = 5
+max = 107
 
 [[goal]]
 figure = "cells_moved"
@@ -169,4 +242,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 12
+max = 161

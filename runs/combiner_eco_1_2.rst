@@ -1,0 +1,188 @@
+Top ECO, release 1.2
+====================
+
+Release 1.2 puts four RTL changes into release 1.0's routed top as one
+functional ECO: release 1.1's snapshot enable and three repairs (the ring
+bridge against a core reset, a solve during a rebuild, the swap miss at
+close strobes). The release 1.1 layout (run W) is not a starting point; the
+ECO starts again from release 1.0, so the layout is made once.
+
+The defects
+-----------
+
+Each repair has a phase in the top bench that fails on release 1.1 and
+passes on release 1.2 (``make eco-repairs-fault``, ``make
+eco-repairs-bench``). The first error of each on release 1.1:
+
+* ``test=core_reset,then=cut_access``: a read cut by a 27 ns core reset
+  93.75 ns before the edge that registers beat 3 runs on the freshly reset
+  core (fetch status 1, the register's reset value); later places of the
+  pulse leave every later core access at status 2, the bridge hung.
+* ``test=clamp,then=rebuild_solve``: the solve requested 599 cycles into a
+  rebuild reports ``SOLVE_SEQ`` 4 instead of 40, with weights of the partly
+  replayed factor.
+* ``test=symbols,then=close_strobes``: a strobe one cycle after the marker
+  counts no swap miss and sends the marker again.
+
+On release 1.2 the cut read fetches status 3 and the cut write sets
+``WRITE_ERROR`` at every place of the pulse between beat 0 and the start,
+``SOLVE_SEQ`` stays 40 with the weights of the copy from before the rebuild,
+and strobes one, two and three cycles after the marker each count a miss.
+
+The causes, read in the RTL: the ring side took the core reset's assertion
+unsampled, so registers that the core reset does not reset took it at
+different edges, and the bridge neither looked at the reset when it started
+an access nor recorded one between the status and the start; the QR array
+let a copy request through as soon as the factor's initialization ended,
+with no rebuild state reaching it; and the timing block's copy of the
+complete flags stayed set for two cycles after a marker, while the due swap
+was set one cycle after the requesting strobe.
+
+Finding the patch
+-----------------
+
+The synthesis of the patched RTL differs from release 1.0's in 42,015 of
+76,208 cells when nets are compared by structure, although the change is a
+few dozen gates: ABC maps the whole top at once. So the patch is found by
+function (``flow/combiner_eco/netlist_patch.py``): both netlists are
+simulated on the same random patterns, with register outputs and ports
+matched by name, and nets with equal values stand for each other. Nets kept
+by name in the patched RTL mark where a function is replaced. For the copy
+request the new function drives the released net in place of its driver,
+so its 948 loads need no new wire; for the core reset the ten loads of the
+released net move to the new synchronizer.
+
+Random values alone let a net pass for another that differs only where a
+wide condition holds. The first patch took the released copy request,
+which lacks the factor initialization's start term, for the patched one;
+a second simulation with other patterns told them apart in three of 1,024.
+``patch_loop.py`` now simulates each patch against the patched synthesis on
+12 x 1,024 fresh patterns and makes the patch again with every pattern
+that tells a register input apart. Run Z's patch took five rounds::
+
+   patch_loop: round 1: 1 pins told apart (u_ring_node.core_access$_DFFE_PN0P_/D), 1 patterns added
+   patch_loop: round 2: 32 pins told apart (u_qr.copy_active$_DFFE_PN0P_/D ...), 32 patterns added
+   patch_loop: round 3: 32 pins told apart (u_qr.copy_active$_DFFE_PN0P_/D ...), 32 patterns added
+   patch_loop: round 4: 1 pins told apart (u_ring_bridge.request$_DFFE_PN0P_/D), 10 patterns added
+   patch_loop: round 5: no pin told apart on 12 x 1024 fresh patterns
+
+The result: 3 registers and 57 cells added, 64 pins of released cells
+moved, one driver moved, one released cell mended. Simulation proves
+nothing; sign-off's equivalence check on the layout is the proof. A Yosys
+``equiv_simple`` run of an earlier patch against the patched synthesis was
+stopped after about 40 minutes, with 6,927 of its 95,835 pairs proved and
+1,548 not (among them the copy registers of the QR array); why those
+failed was not read, and the check is not kept.
+
+Routing with other nets held
+----------------------------
+
+The router moves neighbouring wires to clear new ones (release 1.1, run
+W). ``held_nets.py`` turns every other net into a special net with the
+same shapes, so that the router can only go round them, and splices the
+routed nets back. On partition test data (20 nets stripped of their wires
+in a dense area) the first round left faults and a second round, with the
+eleven held nets in them free, closed in four iterations. On trial Z0
+(release 1.0's filled database before its last repair stage, the same
+patch) the first round left 15 faults after 12 iterations, and the second,
+with the ten held nets in them free to change, 58. It did not close, so it
+is off by default (``ECO_HELD_ROUTING``), and run Z routes the changed nets
+with their neighbours free, as run W did.
+
+Run Y and run Z
+---------------
+
+Run Y is release 1.0 built again from the committed files on an empty
+build folder (``make beam-final beam-abstract combiner-final``, the
+partition on 8 threads, the top on 12): 1,065 s for the partition, 47 s for
+its views and 12,806 s for the top, with other work beside it. Run V's
+files are not kept, so run Y's database was not compared with run V's, and
+run Y's top was not signed off again. The partition's sign-off on run Y,
+made after run Z's sign-off had checked LVS: SIGNOFF PASS, 29 passed.
+
+Run Z is the ECO on run Y's database, at the commits of this record. A
+``make combiner-eco`` run found the patch and stopped at the diode step
+(DPL-0036: 18 of 35 diodes found no free site, with the fillers in every
+gap); with the fillers removed before the diodes, ``flow/combiner_eco/eco.tcl``
+ran again on the same patch by its command (31 minutes on 8 threads), then
+the flow's report and GDS steps (7 minutes)::
+
+   eco: patch: 3 registers, 57 cells, 64 pins moved, 1 drivers moved, 1 released cells mended
+   eco: u_ring_bridge.u_core_reset_seen.sync_q2$_DFF_PN0_ (sky130_fd_sc_hd__sdfrtp_1) ahead of u_ring_node.ring_out_data\[10\]$_DFF_PN0_ ...; chain of 139 flops, 138 before
+   eco: u_ring_bridge.u_core_reset_seen.sync_q1$_DFF_PN0_ (sky130_fd_sc_hd__sdfrtp_1) ahead of u_ring_node.ring_out_data\[3\]$_DFF_PN0_ ...; chain of 140 flops, 139 before
+   eco: u_snapshot.snap_en_vector$_DFFE_PN0P_ (sky130_fd_sc_hd__sdfrtp_1) ahead of u_snapshot.decim_count\[5\]$_DFFE_PN0P_ ...; chain of 557 flops, 556 before
+   eco: net25702 repeated by eco_repeater_0 from 966.8 um off its new load
+   eco: net29271 repeated by eco_repeater_1 from 794.3 um off its new load
+   eco: _014790_ repeated by eco_repeater_2 from 335.0 um off its new load
+   eco: fillers removed: 98 (...)
+   eco: 146 nets to route: ...
+   eco: antenna: 12 nets break the rule after routing
+   eco: diodes, round 1: 44 cells added
+   eco: antenna: 0 nets break the rule after routing
+
+The detailed router went from 689 faults to none in five passes on the
+changed nets, and from 1,247 to none in five on the diodes' nets.
+
+Sign-off of run Z (``signoff run signoff/combiner_eco.toml -j 8 --record``)
+fails. Lines from its report::
+
+   PASS  frozen       8 of 8 items passed
+   PASS  placement    4 of 4 items passed
+   PASS  crossings    9 of 9 items passed
+   ERROR lvs          12 of 13 items passed
+           error inside/beam: nothing shows that this macro is clean: give its SPICE as netlist, or give its gds and sign that off first
+   FAIL  electrical   10 of 28 items passed
+           fail capacitance/func/ss_100C_1v60: 5 pins over; worst eco_9/Y 445.8 fF (at most 26.56), eco_3/Y 257.1 fF (at most 63.18)
+   FAIL  slack        62 of 69 items passed
+           fail setup/func/ss_100C_1v60: -21.033 ns (at least 0), u_qr.rotation[0].u_cell.slot_4[1]$_DFF_P_/Q to u_qr.copy_factor[4][24]$_DFFE_PP_/DE; 2895 of 37004 endpoints miss
+           fail hold/func/ff_n40C_1v95: -0.043967 ns (at least 0), u_solver.shadow_complete[3]$_DFF_PN0_/Q to u_timing.complete[3]$_DFF_PN0_/D; 4 of 36771 endpoints miss
+
+   FAIL  equiv        5 of 6 items passed
+           fail registers: 1551 of 14036 registers' next states differ from the synthesised netlist: u_qr.copy_active, u_qr.copy_factor[0][0], ... and 1546 more
+           note: 2 registers of the final netlist have no partner: u_qr.tail_old[4], u_qr.tail_old[6]
+   PASS  gatesim      24 of 24 items passed
+   PASS  drc          3 of 3 items passed
+
+Frozen, placement, crossings, structure, routing, antenna, drc, power,
+IR drop, coverage, mutants and all 24 gate-level runs on the final netlist
+pass. The equivalence check finds 1,551 registers, most of them the QR
+array's copy registers, whose next state differs from the patched
+synthesis. Two registers that the two syntheses merge differently
+(``u_qr.tail_old[4]`` and ``[6]`` in the released one) have no partner
+there; whether the differences are real or follow from those two was not
+read. The gate-level bench passes on the final netlist, which is not a
+proof. The sign-off's remaining checks had not ended when this record was
+written.
+
+The setup miss and the slew and capacitance faults come from two new nets
+that the stage neither sizes nor buffers. ``eco_9``, an ``o21ai_0``, drives
+the enable of the 36 copy registers of row 4 of the QR array, spread over
+339 x 508 um; the patch had to give that row a new enable, while the other
+rows keep theirs. ``eco_3``, a ``nor2_1``, drives the released copy-request
+net, whose loads include four placement buffers. The hold misses are the
+four ``u_timing.complete`` flops: their D pins left the hold buffers of the
+released nets for the new logic. The LVS error asks for the partition's
+sign-off on the same build, which run Y had not made when it ran. The goal
+on nets routed again is 417 against the 161 planned (``signoff/pending``).
+
+Own checks on run Z: scan shift passes (50 chains, 140 to 557 flops), the
+SRAM read check passes (+2.152 ns), four-state passes; flat timing fails
+as the sign-off does (setup -21.032 ns at ss, hold -0.044 ns at ff) and
+adds one unconstrained endpoint in shift, ``u_core_reset_seen.sync_q1/D``,
+whose data comes from the reset pin in test mode. Idle power on run Z had not ended when this record was written.
+
+Next: the stage sizes each new driver for its load and buffers a new net
+of many pins as the repeaters do, puts a delay cell ahead of each register
+pin that leaves a hold buffer, and gives the new synchronizer's first stage
+a constraint in shift; then run Z again and its sign-off.
+
+.. image:: combiner_eco_1_2.png
+
+The picture shows the part of the top that holds the new cells (boxes) on
+run Z's GDS.
+
+Not run or not checked: one ``make combiner-eco`` from end to end with the
+fix of the diode step; ``make signoff`` from a clean checkout with the
+release 1.2 stage; ``signoff run --release`` at the ECO level, which cannot
+pass with the goal open; release 1.0's top sign-off on run Y.
+

@@ -11,22 +11,30 @@ memory BIST, scan and a register ring.
 
 ![routed top, run V](runs/combiner_routed.png)
 
-Release 1.1. It is release 1.0's routed top with one functional ECO: the
-snapshot takes `SNAP_EN` once for each vector, in the cycle of its beat 0 at
-T1, for the offer and the QR array's clock request alike (review C7; see
-the interface's Register map and the specification's Release 1.1). In
-release 1.0 a `CONTROL` write whose new value first reached T1 at beat 3
-of a pilot or guard vector, with the array idle, made the snapshot decide
-an offer with the QR array's clock stopped; the new bench run shows it and
-passes on release 1.1. `rtl/` stays as released, so that `make` rebuilds
-release 1.0's database, and the change is a set of patches in `eco/`
-applied to a copy.
+Release 1.2, not signed off (see Status: its layout fails timing on two new
+nets). It is release 1.0's routed top with one functional ECO that
+holds four RTL changes (specification, Release 1.2): the snapshot takes
+`SNAP_EN` once for each vector, in the cycle of its beat 0 at T1 (review
+C7); the ring bridge takes the core reset through one synchronizer and ends
+an accepted access that a core reset cuts before its start in error, where
+release 1.1 hung the bridge or ran the access on the freshly reset core; a
+solve requested while a rebuild clears or replays the factor keeps the
+solver's last copy, where release 1.1 solved on the partly replayed factor;
+and a strobe one or two cycles after a marker counts a swap miss. Each
+change has a bench run that fails on the release before it and passes on
+release 1.2. `rtl/` stays as released, so that `make` rebuilds release
+1.0's database, and the changes are patches in `eco/` applied to a copy.
+The release 1.1 ECO stage (`flow/combiner_eco/release_1_1/`) is outside the
+build and runs at commit 115d97f.
 
 Release 1.0 is run V: `make signoff` on a clean checkout of commit c3a9867,
 from the RTL of commit 9207d7f to GDS at both levels, with the project's own
 checks passing on that build, and `signoff run --release` at both levels
-on it at commit 291e385. Release 1.1's layout is run W, `make combiner-eco`
-on run V's database (`runs/combiner_eco.rst`). The partition outline is
+on it at commit 291e385. Release 1.2's layout is run Z, `make combiner-eco`
+on run Y's database, where run Y is release 1.0 built again from the same
+files (`make beam-final beam-abstract combiner-final`) on an empty build
+folder; run Y's database was not compared with run V's, whose files are not
+kept (`runs/combiner_eco_1_2.rst`). The partition outline is
 500 x 617.44 um, the die 3,500 x 1,750 um. Figures below name their runs.
 
 ## Targets and results
@@ -54,12 +62,15 @@ on run V's database (`runs/combiner_eco.rst`). The partition outline is
 | partition cells against the requirements | about 14,000, corrected to 12,000 at the first synthesis | 27,700 at sign-off's synthesis | `signoff run signoff/beam.toml --release` on run V (`runs/signoff.csv`) |
 | whole block's cells against the requirements | about 74,000 placed | about 187,000 synthesized (4 x 27,700 + 76,349) | the two sign-off runs above, run V |
 | die against the requirements | 2,840 x 1,420 um, corrected to 3,500 x 1,750 um (specification, Floorplan) | 3,500 x 1,750 um | run V |
-| release 1.1: SNAP_EN write on each beat, array busy and idle | offers as the interface states, gate open at every decision | passes; release 1.0 fails at beat 3 with the array idle | bench `test=clear,then=snap_enable`, `make eco-bench` and `make eco-fault` (`runs/snapshot_enable.rst`) |
-| release 1.1 sign-off | SIGNOFF PASS | SIGNOFF OPEN, 30 passed, open only the goal on nets routed again (23, goal 12) | `signoff run signoff/combiner_eco.toml --record` on run W, commit cfbc8c8 (`runs/combiner_eco.rst`) |
-| release 1.1 setup and hold, every mode, ss and ff, extracted | no negative slack | setup +0.089 ns at ss, hold +0.005 ns at ff; clock slew 138.14 ps, port skew 0.410 ns | same run |
-| release 1.1 ECO: cells added, cells moved, nets routed again | 5, 0, 12 (the planned change) | 5, 0, 23 | same run; best of three attempts |
-| release 1.1 own checks | pass | scan shift 50 chains (138 to 557 flops), flat timing setup +0.090 ns and hold +0.003 ns, SRAM read +2.150 ns, four-state: all pass | `make scan-shift-eco`, `flat-timing-eco`, `sram-capture-eco`, `four-state-eco` on run W |
-| release 1.1 idle power in a downlink slot | 15% of full load | 2.83% (3.794 mW against 134.180 mW) | `make idle-power-eco` in run X, whose ECO database equals run W's |
+| release 1.2: SNAP_EN write on each beat, array busy and idle | offers as the interface states, gate open at every decision | passes; release 1.0 fails at beat 3 with the array idle | bench `test=clear,then=snap_enable`, `make eco-fault` (`runs/snapshot_enable.rst`) |
+| release 1.2: core reset between an accepted access's status and its start | ends in error, bridge free again, never hangs | passes (cut reads fetch 3, cut writes set `WRITE_ERROR`); release 1.1 runs the access on the reset core or hangs the bridge | bench `test=core_reset,then=cut_access`, `make eco-repairs-fault` and `make eco-repairs-bench` |
+| release 1.2: solve requested during a rebuild | keeps the solver's last copy | `SOLVE_SEQ` 40 and the kept weights; release 1.1 gives `SOLVE_SEQ` 4 | bench `test=clamp,then=rebuild_solve`, same targets |
+| release 1.2: strobe one or two cycles after a solve-requesting strobe | a swap miss counted, no second marker | passes; release 1.1 counts none | bench `test=symbols,then=close_strobes`, same targets |
+| release 1.2 sign-off | SIGNOFF PASS | SIGNOFF FAIL: setup, slew and capacitance on two new nets, hold on four pins, equivalence (1,551 registers), and LVS without the partition's sign-off on run Y (see Open) | `signoff run signoff/combiner_eco.toml --record` on run Z, on the files of commit d4c39e5 with the next commit's ECO configuration (`runs/combiner_eco_1_2.rst`) |
+| release 1.2 setup and hold, every mode, ss and ff, extracted | no negative slack | setup -21.033 ns at ss (36 enable pins of the copy registers' row 4 on one new `o21ai_0`, 2,895 endpoints), hold -0.044 ns at ff (`u_timing.complete`, 4 endpoints) | same run |
+| release 1.2 ECO: cells added, cells moved, nets routed again | 107, 0, 161 (the planned change) | 107, 0, 417 | same run |
+| release 1.2 own checks | pass | scan shift 50 chains (140 to 557 flops), flat timing FAIL (setup -21.032 ns at ss, hold -0.044 ns at ff, one unconstrained endpoint in shift: `u_core_reset_seen.sync_q1/D`), SRAM read +2.152 ns, four-state: all pass | `make scan-shift-eco`, `flat-timing-eco`, `sram-capture-eco`, `four-state-eco` on run Z |
+| release 1.2 idle power in a downlink slot | 15% of full load | not measured: the run had not ended at this commit | `make idle-power-eco` on run Z |
 
 ## Documents
 
@@ -95,16 +106,19 @@ of this repository.
 | `make four-state` | Icarus run of the top RTL; no control output may be unknown after reset |
 | `make idle-power` | standard-cell power in a downlink and an uplink window of the workload, and their ratio |
 | `make sram-capture` | the SRAMs' half-cycle read paths on the routed top at ss, clock-to-output scaled by 2.1 |
-| `make handoff` | hand-off views of both levels, and of release 1.1 where its layout exists, under build/handoff, each checked in a plain `sta` session against its sign-off (not committed) |
-| `make eco-source`, `make eco-released` | copies of `rtl/` and `tb/` with the patches of `eco/`, and with all but the fix |
+| `make handoff` | hand-off views of both levels, and of release 1.2 where its layout exists, under build/handoff, each checked in a plain `sta` session against its sign-off (not committed) |
+| `make eco-source`, `make eco-released`, `make eco-previous` | copies of `rtl/`, `tb/` and the unit tests with the patches of `eco/` (release 1.2), with the assertion and bench only (release 1.0), and as release 1.1 |
 | `make eco-synth`, `make combiner-eco` | the patched synthesis, and the ECO stage on release 1.0's routed top with the flow's report and GDS steps |
-| `make eco-fault`, `make eco-bench` | the new bench run on release 1.0's RTL, which must fail at the C7 step, and on the patched copy, which must pass |
-| `make scan-shift-eco`, `flat-timing-eco`, `sram-capture-eco`, `four-state-eco`, `idle-power-eco` | the own checks on release 1.1 |
+| `make eco-fault`, `make eco-bench` | the `SNAP_EN` bench run on release 1.0's RTL, which must fail at the C7 step, and on the patched copy, which must pass |
+| `make eco-repairs-fault`, `make eco-repairs-bench` | the three repairs' bench runs on release 1.1, each of which must fail at its defect, and on release 1.2, which must pass |
+| `make eco-unit`, `make eco-unit-fault` | the ring unit test on release 1.2, and its new checks failing on release 1.1 |
+| `make scan-shift-eco`, `flat-timing-eco`, `sram-capture-eco`, `four-state-eco`, `idle-power-eco` | the own checks on release 1.2 |
 | `make combiner-eco-image` | the ECO's cells as a table and a picture of the layout around them |
 
 `make ci` runs, in order: the cases check, the unit tests, `signoff` lock,
 design, bench, mutants and coverage at both levels, the four-state check,
-the same five on release 1.1's patched copy with `make eco-fault`, the
+the same five on release 1.2's patched copy with the ring unit test on
+it, `make eco-fault`, `make eco-repairs-fault` and `make eco-repairs-bench`, the
 partition's flow through placement and `signoff --early` on it, the top's
 synthesis and `signoff --early` on its netlist, and the floorplan check. It
 ends with a line `N passed, M failed`. `make signoff` runs release 1.0's
@@ -113,9 +127,11 @@ own checks, and `make handoff`.
 
 ## Status
 
-Release 1.1 figures come from run W, the ECO stage of commit 771c458 on
-run V's database, and its sign-off at commit cfbc8c8, recorded in
-`runs/signoff.csv` at commit 3aac1c8; release 1.0's from run V, commits c3a9867 (flow and own
+Release 1.2 figures come from run Z, the ECO stage of commit d4c39e5 on
+run Y's database, and its sign-off and own checks on that commit's files
+with the ECO level's frozen list, goals and pending row of the commit that
+follows it, which records them; release 1.1's (run W,
+`runs/combiner_eco.rst`) are superseded; release 1.0's from run V, commits c3a9867 (flow and own
 checks), 291e385 (top sign-off) and 6e58090 (partition sign-off). Run V is
 `make signoff` on a clean clone of c3a9867 with an empty build folder: 4
 hours 1 minute on 15 cores, the partition in 18 minutes, the top from
@@ -141,21 +157,22 @@ failed: that stopped step, and `make handoff`, which had no ECO sign-off
 report yet. Run again on the same build afterwards, `make handoff` wrote
 the views of all three levels, each with `HANDOFF-STA PASS`.
 
-Release 1.1:
+Release 1.2:
 
-- The change and its review: `eco/snapshot.patch`, with the offer
-  assertion (`eco/assertion.patch`) and the bench run
-  `test=clear,then=snap_enable` (`eco/bench.patch`). Release 1.0 fails that
-  run at `SNAP_EN` rising on beat 3 with the array idle (`make eco-fault`,
-  `runs/snapshot_enable.rst`); with the assertion off it accepts the
-  vector and the weights and beams still match the model. On the patched
-  copy all twelve bench runs, mutants, coverage, equivalence and the
-  four-state check pass. The change's review found eight items: four are
-  resolved by the change as released, four stay open (E3, E5, E7, E8 in
-  `doc/design_review.rst`).
-- Run W adds five cells (the register, three cells of its enable logic and
-  a repeater), moves none, and routes 23 nets again against the 12 planned
-  (`runs/combiner_eco.rst`).
+- The changes: `eco/snapshot.patch` (release 1.1's), `eco/ring.patch`,
+  `eco/rebuild.patch` and `eco/swap.patch`, with the offer assertion
+  (`eco/assertion.patch`), the bench phases (`eco/bench.patch`) and the
+  ring unit test's checks (`eco/ring_unit.patch`). Each repair's phase
+  fails on release 1.1 at its defect (`make eco-repairs-fault`) and passes
+  on release 1.2 (`make eco-repairs-bench`); the ring unit test passes on
+  release 1.2 (`make eco-unit`, 8,699 checks) and its new checks fail on
+  release 1.1 (`make eco-unit-fault`). On the patched copy the twelve bench
+  runs, lock, design, mutants and coverage pass.
+- Run Z adds 107 cells (3 registers, 57 cells, 3 repeaters, 44 antenna
+  diodes), moves none, and routes 417 nets again against the 161 whose pins
+  change (`runs/combiner_eco_1_2.rst`). The patch is found by simulation
+  (`flow/combiner_eco/netlist_patch.py`, `patch_loop.py`); its proof is
+  sign-off's equivalence check, which fails on run Z (see Open).
 
 Closed:
 
@@ -193,14 +210,37 @@ Closed:
 
 Open and weak points:
 
-- Release 1.1 is not signed off: the ECO level gives SIGNOFF OPEN on its
-  goal of nets routed again, 23 against the 12 whose pins change, and
-  `signoff/pending` gives the cause (the detailed router moves neighbouring
-  wires to clear the new ones, and cannot be told to hold them). So
-  `signoff run --release` cannot pass at that level. At the other two
-  levels the release runs are run V's; on run X's build, whose DEFs equal
-  run V's, they were not made again.
-- The `CAPABILITY` register's version field stays 1 in release 1.1, so
+- Release 1.2 is not signed off, so its layout is not for hand-off yet. The
+  ECO level's sign-off of run Z fails on slack (setup -21.033 ns at ss,
+  hold -0.044 ns at ff), slew and capacitance, and gives an error on LVS.
+  Causes, read in the reports: the patch drives the enable of 36 copy
+  registers of the QR array's row 4 (`u_qr.copy_factor[4][*]`, spread over
+  340 x 510 um) from one new `o21ai_0` (`eco_9`, 446 fF against 27), and
+  the new driver of the copy-request net (`eco_3`, a `nor2_1`) carries 257
+  fF against 63; the stage sizes no new cell and buffers no new net. The
+  four hold misses are the `u_timing.complete` flops, whose D pins left
+  their hold buffers for the new logic. LVS needs the partition's sign-off
+  on the same build, which run Y did not have when it ran (the partition's
+  sign-off on run Y, made afterwards: SIGNOFF PASS, 29 passed). The
+  equivalence check finds 1,551 registers, most of them the QR array's
+  copy registers, whose next state differs from the patched synthesis, and
+  two registers that the syntheses merge differently without a partner;
+  whether the differences are real was not read. All 24 gate-level bench
+  runs pass on the final netlist. The goal on nets
+  routed again is open too (417 against 161, `signoff/pending`). Next: size
+  and buffer the new nets and repair hold on the changed pins in the stage,
+  then run it and the sign-off again.
+- Run Z was made in pieces at commit d4c39e5, not by one `make
+  combiner-eco`: the patch of a `make combiner-eco` run that stopped at the
+  diode step (no free sites, fixed by removing the fillers first), then
+  `flow/combiner_eco/eco.tcl` and the flow's report and GDS steps by their
+  commands. Run Y, release 1.0 built again, was not signed off again at
+  the top; its partition was (SIGNOFF PASS, 29 passed).
+- The solver's copy registers have no reset, so a solve requested during
+  the first rebuild after a core reset, with no copy taken since, uses an
+  undefined copy and reports `SOLVE_SEQ` 0 (specification, Rebuild); no
+  bench run drives it.
+- The `CAPABILITY` register's version field stays 1 in release 1.2, so
   software cannot tell the releases apart over the ring.
 - The review's probes behind E1, E3, E7 and E8 are not kept in the bench;
   no bench run drives a vector cut short or restarted at the snapshot.
@@ -209,7 +249,7 @@ Open and weak points:
   input hold +0.075 ns rests on the macros' typical view.
 - The floorplan check prints the top's 25 `clk` chains of 555 or 556 flops
   as a note: they are over the planning limit of 550 and under the limit of
-  600 that the requirements set. Release 1.1 adds one flop to one of them
+  600 that the requirements set. Release 1.2 adds one flop to one of them
   (557). Until commit 6e58090 the check failed on
   them, so its release fault could not be planted.
 - A clock-stop assertion per gated domain in the top bench is not in: the
@@ -222,7 +262,7 @@ Open and weak points:
   test A checks that every consumer of the memory, BIST and register file
   clocks gets its edge, but by the specification no legal sequence leaves a
   counter edge to `t1_valid` or `t1_strobe` alone, so removing either fails
-  only the equation assertion. C7 is resolved in release 1.1, and C2, C4
+  only the equation assertion. C7 is resolved since release 1.1, and C2, C4
   and C6 are resolved. Of the release 1.1 change's review, E3 (a strobe
   inside a vector, outside the specification, still decides its offer with
   the QR gate closed), E5 (the assertion checks the decision edge, not the
