@@ -149,10 +149,32 @@ pass. The equivalence check finds 1,551 registers, most of them the QR
 array's copy registers, whose next state differs from the patched
 synthesis. Two registers that the two syntheses merge differently
 (``u_qr.tail_old[4]`` and ``[6]`` in the released one) have no partner
-there; whether the differences are real or follow from those two was not
-read. The gate-level bench passes on the final netlist, which is not a
-proof. The sign-off's remaining checks had not ended when this record was
-written.
+there. The check's list of points marks all 1,551 as differing, not as
+unproved, and every one of them lies in the fan-out of the copy request
+(``u_qr.copy_active``, ``copy_wait``, ``copy_target``, ``occupied_copy``,
+``copy_factor``, ``copy_recip``, ``float_tag``): the released net that the
+patch took for the old copy request, and gave the new function, differs
+from the patched synthesis's in input states that the simulation's random
+patterns did not reach. Whether those states are reachable from reset was
+not read. The gate-level bench passes on the final netlist, which is not a
+proof. The fix is to prove each substitution and each reused net by SAT
+before the patch uses it, or to take the copy request from the patched
+synthesis's own cells. The RTL check fails alike, and wider: 4,164 registers' next states and
+174 of 691 macro inputs (among them the address of ``u_window2``'s SRAM)
+differ from the patched RTL; which of them the patch causes, and which
+follow from the copy request's fan-out, was not read. The levels check
+fails because no sign-off of the partition had judged its GDS when it
+ran. The verdict::
+
+   SIGNOFF FAIL combiner_eco (not signed off): 23 passed; failed: equiv, rtl, lvs, slack, clocks, electrical, levels; open: goals; not applicable: rebuilt, faults, record
+
+``--record`` wrote run Z's figures into ``runs/signoff.csv``; they are not
+committed, since run Z is not a release, so the file keeps run W's rows.
+
+The clock check fails too: 163.35 ps of slew at tt on the clock pin of
+``u_snapshot.snap_en_vector`` (at most 150), 20 pins over, because the new
+flop stands 156 um from the scan neighbour whose clock leaf it joins; the
+stage places a register at the mean of its data pins, not near its leaf.
 
 The setup miss and the slew and capacitance faults come from two new nets
 that the stage neither sizes nor buffers. ``eco_9``, an ``o21ai_0``, drives
@@ -171,7 +193,7 @@ as the sign-off does (setup -21.032 ns at ss, hold -0.044 ns at ff) and
 adds one unconstrained endpoint in shift, ``u_core_reset_seen.sync_q1/D``,
 whose data comes from the reset pin in test mode. Idle power on run Z had not ended when this record was written.
 
-Next: the stage sizes each new driver for its load and buffers a new net
+Next: the stage places each new register beside its clock leaf, sizes each new driver for its load and buffers a new net
 of many pins as the repeaters do, puts a delay cell ahead of each register
 pin that leaves a hold buffer, and gives the new synchronizer's first stage
 a constraint in shift; then run Z again and its sign-off.

@@ -66,7 +66,7 @@ kept (`runs/combiner_eco_1_2.rst`). The partition outline is
 | release 1.2: core reset between an accepted access's status and its start | ends in error, bridge free again, never hangs | passes (cut reads fetch 3, cut writes set `WRITE_ERROR`); release 1.1 runs the access on the reset core or hangs the bridge | bench `test=core_reset,then=cut_access`, `make eco-repairs-fault` and `make eco-repairs-bench` |
 | release 1.2: solve requested during a rebuild | keeps the solver's last copy | `SOLVE_SEQ` 40 and the kept weights; release 1.1 gives `SOLVE_SEQ` 4 | bench `test=clamp,then=rebuild_solve`, same targets |
 | release 1.2: strobe one or two cycles after a solve-requesting strobe | a swap miss counted, no second marker | passes; release 1.1 counts none | bench `test=symbols,then=close_strobes`, same targets |
-| release 1.2 sign-off | SIGNOFF PASS | SIGNOFF FAIL: setup, slew and capacitance on two new nets, hold on four pins, equivalence (1,551 registers), and LVS without the partition's sign-off on run Y (see Open) | `signoff run signoff/combiner_eco.toml --record` on run Z, on the files of commit d4c39e5 with the next commit's ECO configuration (`runs/combiner_eco_1_2.rst`) |
+| release 1.2 sign-off | SIGNOFF PASS | SIGNOFF FAIL: setup, slew and capacitance on two new nets, clock slew, hold on four pins, equivalence (1,551 registers), RTL match (4,164 registers), and LVS without the partition's sign-off on run Y (see Open) | `signoff run signoff/combiner_eco.toml --record` on run Z, on the files of commit d4c39e5 with the next commit's ECO configuration (`runs/combiner_eco_1_2.rst`) |
 | release 1.2 setup and hold, every mode, ss and ff, extracted | no negative slack | setup -21.033 ns at ss (36 enable pins of the copy registers' row 4 on one new `o21ai_0`, 2,895 endpoints), hold -0.044 ns at ff (`u_timing.complete`, 4 endpoints) | same run |
 | release 1.2 ECO: cells added, cells moved, nets routed again | 107, 0, 161 (the planned change) | 107, 0, 417 | same run |
 | release 1.2 own checks | pass | scan shift 50 chains (140 to 557 flops), flat timing FAIL (setup -21.032 ns at ss, hold -0.044 ns at ff, one unconstrained endpoint in shift: `u_core_reset_seen.sync_q1/D`), SRAM read +2.152 ns, four-state: all pass | `make scan-shift-eco`, `flat-timing-eco`, `sram-capture-eco`, `four-state-eco` on run Z |
@@ -212,7 +212,9 @@ Open and weak points:
 
 - Release 1.2 is not signed off, so its layout is not for hand-off yet. The
   ECO level's sign-off of run Z fails on slack (setup -21.033 ns at ss,
-  hold -0.044 ns at ff), slew and capacitance, and gives an error on LVS.
+  hold -0.044 ns at ff), slew and capacitance, clock slew (163.35 ps at tt
+  on the new `snap_en_vector` flop, placed 156 um from its clock leaf's
+  neighbour), and equivalence, and gives an error on LVS.
   Causes, read in the reports: the patch drives the enable of 36 copy
   registers of the QR array's row 4 (`u_qr.copy_factor[4][*]`, spread over
   340 x 510 um) from one new `o21ai_0` (`eco_9`, 446 fF against 27), and
@@ -225,11 +227,19 @@ Open and weak points:
   equivalence check finds 1,551 registers, most of them the QR array's
   copy registers, whose next state differs from the patched synthesis, and
   two registers that the syntheses merge differently without a partner;
-  whether the differences are real was not read. All 24 gate-level bench
-  runs pass on the final netlist. The goal on nets
+  all 1,551 lie in the fan-out of the copy request, whose replacement rests
+  on a released net that the random patterns took for the old request but
+  that differs from it in rarer states (whether reachable was not read).
+  The RTL check fails on 4,164 registers and 174 macro inputs (among them
+  `u_window2`'s SRAM address), not yet read. All 24 gate-level bench runs
+  pass on the final netlist. The verdict: SIGNOFF FAIL, 23 passed; failed
+  equiv, rtl, lvs, slack, clocks, electrical, levels (no partition
+  sign-off on run Y when it ran); open goals. `runs/signoff.csv` keeps run
+  W's rows, since run Z is not a release. The goal on nets
   routed again is open too (417 against 161, `signoff/pending`). Next: size
   and buffer the new nets and repair hold on the changed pins in the stage,
-  then run it and the sign-off again.
+  place new registers beside their clock leaf, prove each substitution
+  before use, then run it and the sign-off again.
 - Run Z was made in pieces at commit d4c39e5, not by one `make
   combiner-eco`: the patch of a `make combiner-eco` run that stopped at the
   diode step (no free sites, fixed by removing the fillers first), then
