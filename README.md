@@ -11,8 +11,9 @@ memory BIST, scan and a register ring.
 
 ![routed top, run V](runs/combiner_routed.png)
 
-Release 1.2, not signed off (see Status: its layout fails timing on two new
-nets). It is release 1.0's routed top with one functional ECO that
+Release 1.2, not signed off (see Status: its layout fails timing on new
+nets, and sign-off's equivalence and RTL checks find it unequal to the
+patched RTL in the QR array's copy control). It is release 1.0's routed top with one functional ECO that
 holds four RTL changes (specification, Release 1.2): the snapshot takes
 `SNAP_EN` once for each vector, in the cycle of its beat 0 at T1 (review
 C7); the ring bridge takes the core reset through one synchronizer and ends
@@ -30,7 +31,7 @@ build and runs at commit 115d97f.
 Release 1.0 is run V: `make signoff` on a clean checkout of commit c3a9867,
 from the RTL of commit 9207d7f to GDS at both levels, with the project's own
 checks passing on that build, and `signoff run --release` at both levels
-on it at commit 291e385. Release 1.2's layout is run Z, `make combiner-eco`
+on it at commit 291e385. Release 1.2's layout is run Z, the ECO stage
 on run Y's database, where run Y is release 1.0 built again from the same
 files (`make beam-final beam-abstract combiner-final`) on an empty build
 folder; run Y's database was not compared with run V's, whose files are not
