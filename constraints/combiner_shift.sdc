@@ -65,6 +65,13 @@ set_max_delay 40.0 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n] ;# no hold check on an asynchronous input
 set_max_delay 40.0 -ignore_clock_latency -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports ring_rst_n] ;# no hold check on an asynchronous input
+# In test mode the ring side's copy of the core reset comes from the pin,
+# and from release 1.2 on that copy is the data input of a synchroniser
+# (u_ring_bridge.u_core_reset_seen), which has no clocked start without an
+# arrival at the pin. The pin is held during shift; its arrival counts from
+# the ring clock, and the bound above applies.
+set_input_delay {*}$ring -max 0.0 [get_ports rst_n]
+set_input_delay {*}$ring -min 0.0 [get_ports rst_n]
 
 # clk and ring_clk stay asynchronous in shift, and no chain crosses between
 # them. Functional crossings keep a bound of one shift period, and hold is

@@ -52,6 +52,11 @@ ECO_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
 	$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
 	build/views/sram/sky130_sram_2kbyte_1rw1r_32x512_8.lef build/views/sram/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
 	$(BEAM_VIEWS)/beam.lef
+SC_LIB_DIR ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+ECO_SRAM_LIBS = build/views/sram/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
+	build/views/sram/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
+ECO_SLOW_LIBS = $(SC_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ECO_SRAM_LIBS) $(BEAM_VIEWS)/beam_slow.lib
+ECO_FAST_LIBS = $(SC_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ECO_SRAM_LIBS) $(BEAM_VIEWS)/beam_fast.lib
 # where the patched RTL replaces the function of a kept net by another's
 ECO_SUBSTITUTIONS = snap_en u_snapshot.snap_en_vector \
 	u_ring_bridge.core_reset_now u_ring_bridge.core_reset_seen \
@@ -72,6 +77,7 @@ combiner-eco:
 	START_ODB=$(COMBINER_RESULTS)/6_final.odb START_DEF=$(COMBINER_RESULTS)/6_final.def \
 	ECO_CELLS=$(ECO_RESULTS)/eco_cells.tcl PYTHON=$(PYTHON) ECO_LEFS="$(ECO_LEFS)" \
 	RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_REPORTS) \
+	ECO_SLOW_LIBS="$(ECO_SLOW_LIBS)" ECO_FAST_LIBS="$(ECO_FAST_LIBS)" ECO_SDC=$(ECO_RESULTS)/6_1_fill.sdc \
 	ECO_THREADS=$(ECO_THREADS) openroad -no_init -no_splash -exit flow/combiner_eco/eco.tcl > $(ECO_LOGS)/6_0_eco.log 2>&1 \
 	    || { tail -30 $(ECO_LOGS)/6_0_eco.log; exit 1; }
 	grep '^eco:' $(ECO_LOGS)/6_0_eco.log

@@ -10,9 +10,14 @@
 #   RESULTS_DIR  where 6_1_fill.odb is written
 #   REPORTS_DIR  router and antenna reports
 #   ECO_THREADS  pinned thread count
+#   ECO_DRY      1: stop after placement and timing repair, write nothing
+#   ECO_SLOW_LIBS, ECO_FAST_LIBS, ECO_SDC  for the new logic's timing
+#                (flow/combiner_eco/eco_timing.tcl)
 source flow/combiner/route_eco.tcl
+source flow/combiner_eco/eco_timing.tcl
 
 set_thread_count $::env(ECO_THREADS)
+eco_timing::libraries
 read_db $::env(START_ODB)
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -417,6 +422,9 @@ foreach item $eco_registers {
     $link disconnect
     $link connect [[$flop findITerm Q] getNet]
     set after [chain_length $neighbour]
+    # the flop stands beside its neighbour, on the same clock leaf (run Z:
+    # 156 um away, 163.35 ps of clock slew at tt)
+    dict set target $name [centre $neighbour]
     say [format "%s (%s) ahead of %s on %s, %.1f um away; chain of %d flops, %d before" $name $master \
         [$neighbour getName] [[[$neighbour findITerm CLK] getNet] getName] [expr {$best / 1000.0}] $after $before]
     if {$after != $before + 1 || $after > 600} {
@@ -468,6 +476,32 @@ foreach item $eco_insert {
 global_connect
 set touched [lsort -unique $touched]
 say "released cells whose pins change: [llength $touched] ([join $touched { }])"
+
+# --- timing of the new logic ---------------------------------------------
+
+# each new cell stands at its target while the resizer estimates wires
+set new_names {}
+set free_nets {}
+foreach inst $created {
+    lassign [dict get $target [$inst getName]] x y
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    $inst setPlacementStatus PLACED
+}
+foreach {inst point} $repeaters {
+    lappend created_repeaters $inst
+    $inst setLocation [expr {int([lindex $point 0])}] [expr {int([lindex $point 1])}]
+    $inst setPlacementStatus PLACED
+}
+foreach inst [concat $created [lmap {inst point} $repeaters {set inst}]] {
+    lappend new_names [$inst getName]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend free_nets [[$iterm getNet] getName]
+        }
+    }
+}
+set added [eco_timing::repair $block [lsort $new_names] [lsort -unique $free_nets]]
+say "timing repair added [llength $added] cells: [join [lmap inst $added {$inst getName}] { }]"
 
 # Each cell takes the run of fillers nearest the target in the rows around
 # it that is wide enough; the fillers where it stands go.
@@ -588,6 +622,17 @@ foreach inst $created {
 }
 foreach {inst point} $repeaters {
     lappend removed {*}[place_cell $block $inst $point]
+}
+foreach inst $added {
+    lappend removed {*}[place_cell $block $inst [centre $inst]]
+}
+# the placed cells' nets on their pins' tree again, the rest as extracted
+estimate_parasitics -placement
+route_eco::extract eco_placed
+eco_timing::report "placed"
+if {[info exists ::env(ECO_DRY)] && $::env(ECO_DRY)} {
+    say "ECO_DRY: stops before routing, writes nothing"
+    exit
 }
 say "fillers removed: [llength $removed] ([join $removed { }])"
 

@@ -1,5 +1,6 @@
 """The ECO's patch, simulated against the patched synthesis until random
-patterns no longer tell them apart.
+patterns no longer tell them apart, then proved equal on every pin that it
+reaches.
 
 usage: patch_loop.py LIBERTY RELEASED.v PATCHED.v OUT.tcl [OLD NEW]...
 
@@ -10,8 +11,11 @@ pass for another. Each round applies the patch to the released synthesis
 on fresh patterns, with a chance of a one drawn for each register output
 and port, and compares every input pin of every register that both hold.
 A pattern that tells a pin apart goes to OUT.patterns.json, and the patch
-is made again with it. Simulation proves nothing: sign-off's equivalence
-check on the layout does.
+is made again with it. Once simulation tells nothing apart,
+flow/combiner_eco/prove_patch.py asks a SAT solver for values under which a
+pin that the patch reaches differs; those values are patterns too, and the
+loop ends only when every such pin is proved equal. That proof makes the
+patch; sign-off's equivalence check on the layout judges the release.
 """
 import json
 import os
@@ -21,8 +25,9 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import netlist_patch  # noqa: E402
+import prove_patch  # noqa: E402
 
-ROUNDS = 8
+ROUNDS = 16
 SEEDS = 12
 PATTERNS = 1024
 CHANCES = (0.02, 0.1, 0.3, 0.5, 0.7, 0.9, 0.98)
@@ -99,7 +104,23 @@ def main():
         found = verify(functions, patched, stem + ".v", json.load(open(stem + ".json"))["alias"])
         if not found:
             print(f"patch_loop: round {round_number}: no pin told apart on {SEEDS} x {PATTERNS} fresh patterns")
-            return
+            proved, differing, undecided = prove_patch.prove(liberty, patched, stem + ".v", stem + ".json", functions)
+            print(f"patch_loop: round {round_number}: {proved} pins proved equal, {len(differing)} differ, "
+                  f"{len(undecided)} undecided")
+            if undecided:
+                sys.exit("patch_loop: pins left undecided: "
+                         + " ".join(f"{name}/{pin}" for name, pin in undecided[:20]))
+            if not differing:
+                return
+            pins = sorted({f"{name}/{pin}" for name, pin, _ in differing})
+            print(f"patch_loop: round {round_number}: differing {' '.join(pins[:8])}")
+            # one pattern for each distinct cone of values is enough
+            kept = []
+            for _, _, pattern in differing:
+                if pattern not in kept:
+                    kept.append(pattern)
+            patterns.extend(kept[:LEFT_PER_ROUND])
+            continue
         pins = sorted({f"{name}/{pin}" for name, pin, _ in found})
         print(f"patch_loop: round {round_number}: {len(pins)} pins told apart ({' '.join(pins[:8])}), "
               f"{len(found)} patterns added")
