@@ -148,6 +148,7 @@ eco-bench: eco-source
 .PHONY: combiner-eco-image
 combiner-eco-image:
 	ODB=$(ECO_RESULTS)/6_final.odb CELLS=$(ECO_RESULTS)/eco_cells.tcl BOXES=build/flow_combiner_eco/eco.boxes \
+	    ECO_LOG=$(ECO_LOGS)/6_0_eco.log \
 	    openroad -no_init -no_splash -exit flow/combiner_eco/eco_cells.tcl | grep -v '^\[INFO' > build/flow_combiner_eco/eco_cells.rst
 	$(PYTHON_EXE) flow/combiner_eco/eco_image.py $(ECO_RESULTS)/6_final.gds $(LYP) build/flow_combiner_eco/eco.boxes \
 	    build/flow_combiner_eco/combiner_eco.png

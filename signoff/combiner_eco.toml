@@ -155,13 +155,21 @@ except = [
     "u_snapshot.snap_en_vector*",
     "u_ring_bridge.u_core_reset_seen.*",
     "eco_*",
+    "wire29418",
+    "wire29419",
+    "wire29420",
+    "wire29421",
+    "wire29422",
+    "wire29423",
+    "wire29424",
+    "wire29425",
+    "hold29426",
+    "hold29427",
+    "hold29428",
+    "hold29429",
+    "_064533_",
     "_066311_",
     "_066426_",
-    "_121967_",
-    "place20263",
-    "place20272",
-    "place20292",
-    "place20293",
     "_072468_",
     "_072473_",
     "_093472_",
@@ -170,43 +178,10 @@ except = [
     "_113216_",
     "_122431_",
     "_122438_",
+    "place20272",
+    "place20292",
+    "place20293",
     "u_qr.copy_done$_DFF_PN0_",
-    "u_qr.copy_factor[4][0]$_DFFE_PP_",
-    "u_qr.copy_factor[4][10]$_DFFE_PP_",
-    "u_qr.copy_factor[4][11]$_DFFE_PP_",
-    "u_qr.copy_factor[4][12]$_DFFE_PP_",
-    "u_qr.copy_factor[4][13]$_DFFE_PP_",
-    "u_qr.copy_factor[4][14]$_DFFE_PP_",
-    "u_qr.copy_factor[4][15]$_DFFE_PP_",
-    "u_qr.copy_factor[4][16]$_DFFE_PP_",
-    "u_qr.copy_factor[4][17]$_DFFE_PP_",
-    "u_qr.copy_factor[4][18]$_DFFE_PP_",
-    "u_qr.copy_factor[4][19]$_DFFE_PP_",
-    "u_qr.copy_factor[4][1]$_DFFE_PP_",
-    "u_qr.copy_factor[4][20]$_DFFE_PP_",
-    "u_qr.copy_factor[4][21]$_DFFE_PP_",
-    "u_qr.copy_factor[4][22]$_DFFE_PP_",
-    "u_qr.copy_factor[4][23]$_DFFE_PP_",
-    "u_qr.copy_factor[4][24]$_DFFE_PP_",
-    "u_qr.copy_factor[4][25]$_DFFE_PP_",
-    "u_qr.copy_factor[4][26]$_DFFE_PP_",
-    "u_qr.copy_factor[4][27]$_DFFE_PP_",
-    "u_qr.copy_factor[4][28]$_DFFE_PP_",
-    "u_qr.copy_factor[4][29]$_DFFE_PP_",
-    "u_qr.copy_factor[4][2]$_DFFE_PP_",
-    "u_qr.copy_factor[4][30]$_DFFE_PP_",
-    "u_qr.copy_factor[4][31]$_DFFE_PP_",
-    "u_qr.copy_factor[4][32]$_DFFE_PP_",
-    "u_qr.copy_factor[4][33]$_DFFE_PP_",
-    "u_qr.copy_factor[4][34]$_DFFE_PP_",
-    "u_qr.copy_factor[4][35]$_DFFE_PP_",
-    "u_qr.copy_factor[4][3]$_DFFE_PP_",
-    "u_qr.copy_factor[4][4]$_DFFE_PP_",
-    "u_qr.copy_factor[4][5]$_DFFE_PP_",
-    "u_qr.copy_factor[4][6]$_DFFE_PP_",
-    "u_qr.copy_factor[4][7]$_DFFE_PP_",
-    "u_qr.copy_factor[4][8]$_DFFE_PP_",
-    "u_qr.copy_factor[4][9]$_DFFE_PP_",
     "u_qr.copy_wait$_DFF_PN0_",
     "u_ring_bridge.u_ack_sync.sync_q1$_DFF_PN0_",
     "u_ring_bridge.u_ack_sync.sync_q2$_DFF_PN0_",
@@ -226,15 +201,16 @@ except = [
     "u_timing.complete[3]$_DFF_PN0_",
     "u_timing.swap_due$_DFFE_PN0P_"
 ]
-reason = "the registers, cells and repeaters of the ECO are new, and the listed released cells take new nets on some pins; flow/combiner_eco/eco.tcl prints the list"
+reason = "the registers, cells, repeaters and timing-repair cells of the ECO are new, and the listed released cells take new nets on some pins; flow/combiner_eco/eco.tcl prints both lists"
 
-# The planned change: the patch's 3 registers and 57 cells, 3 repeaters of
-# long inputs and 44 antenna diodes on the 12 new wires that break the rule;
-# no released cell moves; and the 146 nets whose pins the patch changes and
-# the 15 that the diodes join are routed again.
+# The planned change: the patch's 3 registers and 56 cells, 3 repeaters of
+# long inputs, 13 cells of the new logic's timing repair (8 buffers and 5
+# delay cells) and 18 antenna diodes on the new wires that break the rule;
+# no released cell moves; and the 149 nets whose pins the patch and its
+# repair change and the 5 that the diodes join are routed again.
 [[goal]]
 figure = "cells_added"
-max = 107
+max = 93
 
 [[goal]]
 figure = "cells_moved"
@@ -242,4 +218,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 161
+max = 154

@@ -2,9 +2,12 @@
 # one functional ECO. flow/combiner_eco/netlist_patch.py gives the new
 # registers and cells, the pins of released cells that move to other nets
 # and the released cells whose inputs change. New registers become scan
-# flops ahead of a neighbour on their clock; every released cell keeps its
-# place, fillers give way where the new cells go, at spots that no other
-# net's met1 crosses, and only the nets whose pins change are routed again.
+# flops ahead of a neighbour on their clock and stand beside it; the new
+# logic gets timing repair with every released cell and net held
+# (flow/combiner_eco/eco_timing.tcl), and endpoints on new nets short of
+# hold margin get delay cells; every released cell keeps its place, fillers
+# give way where the new cells go, at spots that no other net's met1
+# crosses, and only the nets whose pins change are routed again.
 #   START_ODB    release 1.0's 6_final.odb, and START_DEF its DEF
 #   ECO_CELLS    the patch, from netlist_patch.py
 #   RESULTS_DIR  where 6_1_fill.odb is written
@@ -189,6 +192,7 @@ foreach name $eco_mended {
 }
 
 set state [route_eco::snapshot $block]
+set released_state $state
 set high_fanout 24
 
 # A reference's net: a new one is made here; an old one goes by its name
@@ -521,24 +525,57 @@ proc filler_runs {block window} {
     return $runs
 }
 
-# other nets' met1 in a window, as boxes (flow/combiner_eco/routed_met1.py)
-proc met1_boxes {window} {
+# other nets' met1 as boxes (flow/combiner_eco/routed_met1.py), read once
+# for a region around the new cells and kept in buckets of 10 um, since
+# reading the DEF for each cell took about ten seconds a cell
+set met1_region {}
+set met1_buckets [dict create]
+proc met1_index {window} {
+    global met1_region met1_buckets
+    lassign $window x0 y0 x1 y1
+    if {[llength $met1_region]} {
+        lassign $met1_region rx0 ry0 rx1 ry1
+        if {$x0 >= $rx0 && $y0 >= $ry0 && $x1 <= $rx1 && $y1 <= $ry1} {
+            return
+        }
+        set x0 [expr {min($x0, $rx0)}]
+        set y0 [expr {min($y0, $ry0)}]
+        set x1 [expr {max($x1, $rx1)}]
+        set y1 [expr {max($y1, $ry1)}]
+    }
+    set margin 400000
+    set met1_region [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
     set file $::env(RESULTS_DIR)/eco_met1.boxes
-    exec $::env(PYTHON) flow/combiner_eco/routed_met1.py $::env(START_DEF) {*}$window $file
-    set boxes {}
+    exec $::env(PYTHON) flow/combiner_eco/routed_met1.py $::env(START_DEF) {*}$met1_region $file
+    set met1_buckets [dict create]
     set in [open $file]
+    set count 0
     while {[gets $in line] >= 0} {
-        lappend boxes [lrange $line 0 3]
+        lassign $line bx0 by0 bx1 by1
+        for {set i [expr {$bx0 / 10000}]} {$i <= $bx1 / 10000} {incr i} {
+            for {set j [expr {$by0 / 10000}]} {$j <= $by1 / 10000} {incr j} {
+                dict lappend met1_buckets $i,$j [list $bx0 $by0 $bx1 $by1]
+            }
+        }
+        incr count
     }
     close $in
-    return $boxes
+    say "met1 of other nets: $count boxes read for the region [join $met1_region { }]"
 }
 
-proc blocked {boxes x0 y0 x1 y1} {
-    foreach box $boxes {
-        lassign $box bx0 by0 bx1 by1
-        if {$bx0 < $x1 && $bx1 > $x0 && $by0 < $y1 && $by1 > $y0} {
-            return 1
+proc blocked {x0 y0 x1 y1} {
+    global met1_buckets
+    for {set i [expr {$x0 / 10000}]} {$i <= $x1 / 10000} {incr i} {
+        for {set j [expr {$y0 / 10000}]} {$j <= $y1 / 10000} {incr j} {
+            if {![dict exists $met1_buckets $i,$j]} {
+                continue
+            }
+            foreach box [dict get $met1_buckets $i,$j] {
+                lassign $box bx0 by0 bx1 by1
+                if {$bx0 < $x1 && $bx1 > $x0 && $by0 < $y1 && $by1 > $y0} {
+                    return 1
+                }
+            }
         }
     }
     return 0
@@ -558,7 +595,7 @@ proc place_cell {block inst target} {
 }
 
 proc place_in_window {block inst target window} {
-    set boxes [met1_boxes $window]
+    met1_index $window
     set removed {}
     set width [[$inst getMaster] getWidth]
     set height [[$inst getMaster] getHeight]
@@ -577,7 +614,7 @@ proc place_in_window {block inst target window} {
             # a run ends: its free spots on the site grid, under no other
             # net's met1
             for {set x $start} {$start ne "" && $x + $width <= $end} {incr x 460} {
-                if {[blocked $boxes $x $y [expr {$x + $width}] [expr {$y + $height}]]} {
+                if {[blocked $x $y [expr {$x + $width}] [expr {$y + $height}]]} {
                     continue
                 }
                 set gap [expr {abs($x + $width / 2 - [lindex $target 0]) + abs($y + $height / 2 - [lindex $target 1])}]
@@ -626,10 +663,51 @@ foreach {inst point} $repeaters {
 foreach inst $added {
     lappend removed {*}[place_cell $block $inst [centre $inst]]
 }
-# the placed cells' nets on their pins' tree again, the rest as extracted
-estimate_parasitics -placement
-route_eco::extract eco_placed
+# the placed cells' nets on their pins' tree again, the released ones as
+# extracted
+eco_timing::parasitics
 eco_timing::report "placed"
+if {[sta::endpoint_violation_count min] > 0} {
+    set now_new [concat $new_names [lmap inst $added {$inst getName}]]
+    set now_free $free_nets
+    foreach inst $added {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend now_free [[$iterm getNet] getName]
+            }
+        }
+    }
+    set more [eco_timing::hold_pass $block [lsort $now_new] [lsort -unique $now_free]]
+    say "second hold repair added [llength $more] cells: [join [lmap inst $more {$inst getName}] { }]"
+    foreach inst $more {
+        lappend removed {*}[place_cell $block $inst [centre $inst]]
+        lappend added $inst
+    }
+    eco_timing::parasitics
+    eco_timing::report "placed again"
+}
+# endpoints on new nets that still lack hold margin get delay cells
+set new_nets [dict create]
+foreach name $free_nets {
+    dict set new_nets $name 1
+}
+foreach inst [concat $created $added [lmap {inst point} $repeaters {set inst}]] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            dict set new_nets [[$iterm getNet] getName] 1
+        }
+    }
+}
+set delays [eco_timing::hold_pins $block $new_nets]
+if {[llength $delays]} {
+    foreach inst $delays {
+        lappend removed {*}[place_cell $block $inst [centre $inst]]
+        lappend added $inst
+    }
+    say "hold pass added [llength $delays] cells: [join [lmap inst $delays {$inst getName}] { }]"
+    eco_timing::parasitics
+    eco_timing::report "with delay cells"
+}
 if {[info exists ::env(ECO_DRY)] && $::env(ECO_DRY)} {
     say "ECO_DRY: stops before routing, writes nothing"
     exit
@@ -734,6 +812,33 @@ if {[route_eco::antenna_nets] != 0} {
 if {![design_is_routed]} {
     error "eco: the design has unrouted nets"
 }
+
+# every released cell whose pins now meet other nets, for the frozen
+# netlist check's list (the repair's buffers and the diodes add to the
+# patch's own)
+set pin_net [dict create]
+dict for {name terms} [lindex $released_state 1] {
+    foreach term $terms {
+        dict set pin_net $term $name
+    }
+}
+set changed_cells {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists [lindex $released_state 0] $name]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set term $name/[[$iterm getMTerm] getName]
+        set net [expr {[$iterm getNet] eq "NULL" ? "" : [[$iterm getNet] getName]}]
+        set was [expr {[dict exists $pin_net $term] ? [dict get $pin_net $term] : ""}]
+        if {$net ne $was && [$iterm getSigType] ni {POWER GROUND}} {
+            lappend changed_cells $name
+            break
+        }
+    }
+}
+say "released cells whose pins meet other nets at the end: [llength $changed_cells] ([join [lsort $changed_cells] { }])"
 
 # the rest of each run given way again
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

@@ -1,9 +1,11 @@
-# The ECO's cells in a database (the patched synthesis's and the stage's
-# repeaters): name, cell and place (um), as a
+# The ECO's cells in a database (the patched synthesis's, the stage's
+# repeaters and, with ECO_LOG, the cells of its timing repair that the log
+# names): name, cell and place (um), as a
 # reStructuredText table on stdout and as boxes for the layout picture.
 #   ODB    the database
 #   BOXES  file for flow/combiner_eco/eco_image.py
 #   CELLS  the Tcl lists that flow/combiner_eco/netlist_patch.py wrote
+#   ECO_LOG  the stage's log (flow/combiner_eco/eco.tcl)
 read_db $::env(ODB)
 set block [ord::get_db_block]
 source $::env(CELLS)
@@ -13,6 +15,16 @@ foreach inst [$block getInsts] {
     if {[string match eco_repeater_* [$inst getName]]} {
         lappend names [$inst getName]
     }
+}
+# the cells of the stage's timing repair, as its log names them
+if {[info exists ::env(ECO_LOG)]} {
+    set in [open $::env(ECO_LOG)]
+    while {[gets $in line] >= 0} {
+        if {[regexp {^eco: (?:timing repair|second hold repair|hold pass) added [0-9]+ cells: ?(.*)$} $line -> repaired]} {
+            lappend names {*}$repaired
+        }
+    }
+    close $in
 }
 
 set boxes [open $::env(BOXES) w]
