@@ -167,8 +167,8 @@ except = [
     "hold29427",
     "hold29428",
     "hold29429",
-    "_064533_",
     "_066311_",
+    "_121967_",
     "_066426_",
     "_072468_",
     "_072473_",
@@ -178,6 +178,7 @@ except = [
     "_113216_",
     "_122431_",
     "_122438_",
+    "place20263",
     "place20272",
     "place20292",
     "place20293",

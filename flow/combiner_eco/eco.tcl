@@ -192,8 +192,32 @@ foreach name $eco_mended {
 }
 
 set state [route_eco::snapshot $block]
-set released_state $state
 set high_fanout 24
+
+# the driver of each input pin, as the frozen netlist check compares cells
+proc input_drivers {block} {
+    set drivers [dict create]
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set driver [expr {[llength [$net getBTerms]] ? "port" : ""}]
+        set inputs {}
+        foreach iterm [$net getITerms] {
+            set term [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+            if {[$iterm isOutputSignal]} {
+                set driver $term
+            } else {
+                lappend inputs $term
+            }
+        }
+        foreach term $inputs {
+            dict set drivers $term $driver
+        }
+    }
+    return $drivers
+}
+set released_drivers [input_drivers $block]
 
 # A reference's net: a new one is made here; an old one goes by its name
 # in the released synthesis, or, where the flow removed the buffer that
@@ -813,32 +837,21 @@ if {![design_is_routed]} {
     error "eco: the design has unrouted nets"
 }
 
-# every released cell whose pins now meet other nets, for the frozen
-# netlist check's list (the repair's buffers and the diodes add to the
-# patch's own)
-set pin_net [dict create]
-dict for {name terms} [lindex $released_state 1] {
-    foreach term $terms {
-        dict set pin_net $term $name
-    }
-}
-set changed_cells {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists [lindex $released_state 0] $name]} {
+# every released cell with an input whose driver changed, as the frozen
+# netlist check counts them (the repair's buffers add to the patch's own)
+set final_drivers [input_drivers $block]
+set changed_cells [dict create]
+dict for {term driver} $released_drivers {
+    set name [string range $term 0 [expr {[string last / $term] - 1}]]
+    if {[$block findInst $name] eq "NULL"} {
         continue
     }
-    foreach iterm [$inst getITerms] {
-        set term $name/[[$iterm getMTerm] getName]
-        set net [expr {[$iterm getNet] eq "NULL" ? "" : [[$iterm getNet] getName]}]
-        set was [expr {[dict exists $pin_net $term] ? [dict get $pin_net $term] : ""}]
-        if {$net ne $was && [$iterm getSigType] ni {POWER GROUND}} {
-            lappend changed_cells $name
-            break
-        }
+    if {![dict exists $final_drivers $term] || [dict get $final_drivers $term] ne $driver} {
+        dict set changed_cells $name 1
     }
 }
-say "released cells whose pins meet other nets at the end: [llength $changed_cells] ([join [lsort $changed_cells] { }])"
+say "released cells whose inputs have other drivers at the end: [dict size $changed_cells]\
+([join [lsort [dict keys $changed_cells]] { }])"
 
 # the rest of each run given way again
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
