@@ -67,12 +67,45 @@ that tells a register input apart. Run Z's patch took five rounds::
    patch_loop: round 5: no pin told apart on 12 x 1024 fresh patterns
 
 The result: 3 registers and 57 cells added, 64 pins of released cells
-moved, one driver moved, one released cell mended. Simulation proves
-nothing; sign-off's equivalence check on the layout is the proof. A Yosys
+moved, one driver moved, one released cell mended. A Yosys
 ``equiv_simple`` run of an earlier patch against the patched synthesis was
 stopped after about 40 minutes, with 6,927 of its 95,835 pairs proved and
 1,548 not (among them the copy registers of the QR array); why those
-failed was not read, and the check is not kept.
+failed was not read, and the check is not kept. Run Z's sign-off then
+showed that the five rounds of simulation were not enough (below).
+
+Proving the patch
+-----------------
+
+``flow/combiner_eco/prove_patch.py`` writes the logic cone of each
+register, macro and output input that the patch reaches, in the patched
+released synthesis and in the patched synthesis, as a Z3 formula over the
+nets that no logic cell drives (shared by name), and asks the solver for
+values under which the two differ. On run Z's patch it found 2,859 such
+pins, all in the copy request's fan-out, the registers that sign-off's
+equivalence check had marked, in 88 s. The released net that the patch had
+taken for the old copy request differs from the patched ``copy_asked``, for
+instance with ``copy_req`` and ``copy_wait`` high, ``clear_seen`` high,
+``clear_req`` low and the factor's initialization idle (the solver's
+values; which gate of the released net makes the difference was not read).
+``patch_loop.py`` now ends only on that proof; the
+solver's values join the patterns, and the patch is made again. On the same
+two syntheses, round 5 found the 2,859 pins and round 6 proved all 5,164
+reached pins equal::
+
+   patch_loop: round 5: no pin told apart on 12 x 1024 fresh patterns
+   patch_loop: round 5: 2377 pins proved equal, 2859 differ, 0 undecided
+   patch_loop: round 6: no pin told apart on 12 x 1024 fresh patterns
+   patch_loop: round 6: 5164 pins proved equal, 0 differ, 0 undecided
+
+That patch has 3 registers and 56 cells, moves 28 pins of released cells
+and one driver, and mends one released cell. The row-4 copy enables of run
+Z's patch are gone. A wider run of the prover on it, over every input of
+every register of the ring bridge, the ring node, the timing block and the
+snapshot, and of the QR array's copy and control registers
+(``--registers``), proved 6,675 pins equal and found none that differs. A
+first wider run that also took the solver's registers was stopped after 18
+minutes, unfinished.
 
 Routing with other nets held
 ----------------------------
@@ -191,20 +224,78 @@ Own checks on run Z: scan shift passes (50 chains, 140 to 557 flops), the
 SRAM read check passes (+2.152 ns), four-state passes; flat timing fails
 as the sign-off does (setup -21.032 ns at ss, hold -0.044 ns at ff) and
 adds one unconstrained endpoint in shift, ``u_core_reset_seen.sync_q1/D``,
-whose data comes from the reset pin in test mode. Idle power on run Z had not ended when this record was written.
+whose data comes from the reset pin in test mode. Idle power on run Z
+ended after the record's first commit: 2.84% (3.806 / 134.212 mW).
 
-Next: the stage places each new register beside its clock leaf, sizes each new driver for its load and buffers a new net
-of many pins as the repeaters do, puts a delay cell ahead of each register
-pin that leaves a hold buffer, and gives the new synchronizer's first stage
-a constraint in shift; then run Z again and its sign-off.
+Timing of the new logic
+-----------------------
+
+``flow/combiner_eco/eco_timing.tcl`` marks every released net
+do-not-touch, and every released cell but the loads of the new nets, reads
+the released wires' parasitics at ss (maximum rules) and ff (minimum
+rules), estimates the new nets on their pins' tree, and runs
+``repair_design`` and setup and hold repair on what is left free; a
+released cell that the repair resizes all the same would get its master
+back (none did). New registers stand beside their scan neighbour, on its
+clock leaf. The resizer's hold repair stops at the released endpoints that
+it may not touch, which stand at +0.005 ns at ff, so a new endpoint came
+out no better than that; ``eco_timing::hold_pins`` then puts a delay cell
+ahead of each endpoint on a new net with less than 0.05 ns of hold slack,
+while its setup slack keeps 1 ns. The shift constraints give ``rst_n`` an
+arrival from the ring clock, so that the new synchronizer's data input,
+which comes from the pin in test mode, is constrained.
+
+The first ``make combiner-eco`` with this stage extracted the released
+wires in the session that routes. The router then stopped at once with
+DRT-1010 (non-orthogonal wires on dozens of released nets): the fault that
+``flow/combiner/route_eco.tcl`` records for release 1.0, where extraction
+in the router's session rewrote the wires that it read. The stage now
+extracts the released database once, in a session of its own
+(``flow/combiner/final_eco_extract.tcl``), and reads the SPEF back. A dry
+run (``ECO_DRY=1``) on the proved patch gave the same timing lines as run
+Z2 below up to placement.
+
+Run Z2
+------
+
+Run Z2 is ``make combiner-eco`` from end to end on run Y's database, with
+the flow files of commit e5ea5c6 (72 minutes on 8 threads: the patch loop
+9, the stage 50, the flow's report and GDS steps 12)::
+
+   patch_loop: round 6: 5164 pins proved equal, 0 differ, 0 undecided
+   eco: patch: 3 registers, 56 cells, 28 pins moved, 1 drivers moved, 1 released cells mended
+   eco: u_ring_bridge.u_core_reset_seen.sync_q2$_DFF_PN0_ (sky130_fd_sc_hd__sdfrtp_1) ahead of u_ring_node.ring_out_data\[10\]$_DFF_PN0_ ...; chain of 139 flops, 138 before
+   eco: u_ring_bridge.u_core_reset_seen.sync_q1$_DFF_PN0_ (sky130_fd_sc_hd__sdfrtp_1) ahead of u_ring_node.ring_out_data\[3\]$_DFF_PN0_ ...; chain of 140 flops, 139 before
+   eco: u_snapshot.snap_en_vector$_DFFE_PN0P_ (sky130_fd_sc_hd__sdfrtp_1) ahead of u_snapshot.decim_count\[5\]$_DFFE_PN0P_ ...; chain of 557 flops, 556 before
+   eco: timing before repair: worst setup slack 0.089 ns, worst hold slack -0.097 ns
+   eco: timing before repair: setup endpoints failing 0, hold 5, slew pins over 0, capacitance 0
+   eco: timing after repair_timing: worst setup slack 0.089 ns, worst hold slack 0.005 ns
+   eco: timing repair added 12 cells: wire29418 ... wire29425 hold29426 ... hold29429
+   eco: timing placed again: worst setup slack 0.089 ns, worst hold slack -0.002 ns
+   eco: hold: u_timing.swap_due$_DFFE_PN0P_/D at -0.002 ns (setup 8.797 ns) gets eco_hold_029431
+   eco: timing with delay cells: worst setup slack 0.089 ns, worst hold slack 0.005 ns
+   eco: timing with delay cells: setup endpoints failing 0, hold 0, slew pins over 0, capacitance 0
+   eco: fillers removed: 126 (...)
+   eco: 149 nets to route: ...
+   eco: antenna: 2 nets break the rule after routing
+   eco: diodes, round 1: 18 cells added
+   eco: antenna: 0 nets break the rule after routing
+   eco: released cells whose pins meet other nets at the end: 33 (...)
+
+The estimates before repair read release 1.0's own worst slacks (+0.089 ns
+setup, as run V's sign-off; +0.005 ns hold) everywhere but on the new
+nets. The detailed router went from 534 faults to none in ten passes on the
+changed nets, and from 307 to none in four on the diodes' nets. In all 93
+cells are added: 3 registers, 56 cells, 3 repeaters, 8 buffers and 5 delay
+cells of the timing repair, 18 diodes. The frozen list and the goals of
+``signoff/combiner_eco.toml`` follow this run.
+
+SIGNOFF_Z2
 
 .. image:: combiner_eco_1_2.png
 
 The picture shows the part of the top that holds the new cells (boxes) on
-run Z's GDS.
+run Z2's GDS.
 
-Not run or not checked: one ``make combiner-eco`` from end to end with the
-fix of the diode step; ``make signoff`` from a clean checkout with the
-release 1.2 stage; ``signoff run --release`` at the ECO level, which cannot
-pass with the goal open; release 1.0's top sign-off on run Y.
+NOTRUN_Z2
 

@@ -357,8 +357,9 @@ foreach name $instances {
 # An old net taken far from every pin that it has gets a repeater at its
 # pin nearest the new load, so that the long wire has a driver of its own
 # (T1's first-beat bit in release 1.1: 1.058 ns of slew at ss on the
-# copy's buffer without one).
-set repeat_distance 300000
+# copy's buffer without one). 300 um until run Z2, where a released net
+# that fed a new cell from closer read 1.309 ns at ss in sign-off (limit 1).
+set repeat_distance 100000
 set repeater_master sky130_fd_sc_hd__buf_8
 set repeaters {}
 proc connect_reference {iterm reference point} {
@@ -689,7 +690,7 @@ foreach inst $added {
 }
 # the placed cells' nets on their pins' tree again, the released ones as
 # extracted
-eco_timing::parasitics
+eco_timing::parasitics [eco_timing::changed_nets $block]
 eco_timing::report "placed"
 if {[sta::endpoint_violation_count min] > 0} {
     set now_new [concat $new_names [lmap inst $added {$inst getName}]]
@@ -707,7 +708,7 @@ if {[sta::endpoint_violation_count min] > 0} {
         lappend removed {*}[place_cell $block $inst [centre $inst]]
         lappend added $inst
     }
-    eco_timing::parasitics
+    eco_timing::parasitics [eco_timing::changed_nets $block]
     eco_timing::report "placed again"
 }
 # endpoints on new nets that still lack hold margin get delay cells
@@ -729,7 +730,7 @@ if {[llength $delays]} {
         lappend added $inst
     }
     say "hold pass added [llength $delays] cells: [join [lmap inst $delays {$inst getName}] { }]"
-    eco_timing::parasitics
+    eco_timing::parasitics [eco_timing::changed_nets $block]
     eco_timing::report "with delay cells"
 }
 if {[info exists ::env(ECO_DRY)] && $::env(ECO_DRY)} {

@@ -49,8 +49,13 @@ proc eco_timing::libraries {} {
 # the session that routes rewrote the wires that it read, and the router
 # then stopped with DRT-1010 on non-orthogonal wires (the first run of this
 # stage, which extracted in its own session). Every net is estimated on its
-# pins' tree first, so the new nets keep their estimates.
-proc eco_timing::parasitics {} {
+# pins' tree first, so the new nets keep their estimates. The nets of the
+# list estimated (those whose pins the ECO changed) are left out of the
+# SPEF (flow/combiner_eco/spef_without.py): run Z2 read a released net that
+# had gained a far load with its released wires only, saw no slew fault,
+# and sign-off then read 1.309 ns at ss on it (limit 1), and 1.358 ns on a
+# new net that it fed.
+proc eco_timing::parasitics {{estimated {}}} {
     variable extracted
     set dir $::env(RESULTS_DIR)/eco_spef
     # once in each run of the stage, whatever an earlier run left
@@ -72,9 +77,20 @@ proc eco_timing::parasitics {} {
     set_wire_rc -signal -resistance $::route_eco::wire_resistance -capacitance $::route_eco::wire_capacitance
     set_wire_rc -clock -resistance $::route_eco::wire_resistance -capacitance $::route_eco::wire_capacitance
     estimate_parasitics -placement
+    set list $dir/estimated.list
+    set out [open $list w]
+    puts $out [join $estimated "\n"]
+    close $out
     foreach corner {slow fast} {
-        read_spef -corner $corner $dir/$corner.spef
+        say [exec $::env(PYTHON) flow/combiner_eco/spef_without.py $dir/$corner.spef $list $dir/${corner}_kept.spef]
+        read_spef -corner $corner $dir/${corner}_kept.spef
     }
+}
+
+# names of the nets whose pins the ECO changed so far (route_eco's
+# snapshot in the global state)
+proc eco_timing::changed_nets {block} {
+    return [lmap net [dict values [route_eco::dirty_nets $block $::state]] {$net getName}]
 }
 
 proc eco_timing::report {label} {
@@ -155,7 +171,7 @@ proc eco_timing::repair {block new free_nets} {
     variable hold_margin
     variable max_wire_length
     read_sdc $::env(ECO_SDC)
-    parasitics
+    parasitics [changed_nets $block]
     set before [hold_released $block $new $free_nets]
     report "before repair"
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
