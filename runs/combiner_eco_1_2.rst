@@ -290,12 +290,57 @@ cells are added: 3 registers, 56 cells, 3 repeaters, 8 buffers and 5 delay
 cells of the timing repair, 18 diodes. The frozen list and the goals of
 ``signoff/combiner_eco.toml`` follow this run.
 
-SIGNOFF_Z2
+Sign-off of run Z2 (``signoff run signoff/combiner_eco.toml -j 8
+--record``, 88 minutes) fails on slew alone. Its first start stopped at
+the frozen netlist check, whose list the stage had printed by pin nets
+rather than by drivers (two loads of the copy-request net missing, the
+moved driver listed); with the list corrected (commit cd68a09) it ran
+through. Lines from its report::
+
+   PASS  frozen       8 of 8 items passed
+   FAIL  electrical   25 of 28 items passed
+           fail slew/func/ss_100C_1v60: 8 pins over; worst eco_25/Y 1.358 ns (at most 1), eco_26/C 1.358 ns (at most 1)
+   PASS  slack        69 of 69 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  lvs          12 of 12 items passed
+   PASS  clocks       24 of 24 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  levels       1 of 1 items passed
+   OPEN  goals        6 of 7 items passed
+           fail nets_rerouted: 317 (at most 154)
+   SIGNOFF FAIL combiner_eco (not signed off): 29 passed; failed: electrical; open: goals; not applicable: rebuilt, faults, record
+
+Setup is +0.102 ns at ss and hold +0.008 ns at ff. Equivalence with the
+patched synthesis and with the patched RTL both pass: the proved patch
+holds on the layout. The eight slew pins are two nets at ss: the new net
+of ``eco_25`` (a ``nor3_1``, 1.358 ns) and a released net whose driver
+``_072452_`` now also feeds the new ``eco_11`` (1.309 ns). The stage's
+timing had read the released SPEF for every released net, so the released
+net kept its released wires without the new branch, and the new net's
+input slew came from it; the estimate of the routed database shows both
+(1.62 ns on ``eco_25/Y``). The goal on nets routed again reads 317
+against the 154 whose pins change.
+
+Own checks on run Z2: scan shift passes (50 chains, 140 to 557 flops),
+flat timing passes in func, shift and bist at ss and ff (setup +0.103 ns,
+hold +0.006 ns, shift setup +9.978 ns, no unconstrained endpoint), the
+SRAM read check passes (+2.151 ns), four-state passes, idle power passes
+(2.83%, 3.797 against 134.219 mW).
+
+The next run leaves every net whose pins change out of the SPEF that the
+stage reads (``flow/combiner_eco/spef_without.py``), so that those nets
+are estimated with their new branches, and gives a new load on a released
+net a repeater from 100 um instead of 300 (commit 9d3dc20).
 
 .. image:: combiner_eco_1_2.png
 
 The picture shows the part of the top that holds the new cells (boxes) on
 run Z2's GDS.
 
-NOTRUN_Z2
+Not run or not checked: ``make signoff`` from a clean checkout with the
+release 1.2 stage (about five hours); ``signoff run --release`` at the ECO
+level, which cannot pass with the goal on nets routed again open; release
+1.0's top sign-off on run Y; the prover over the solver's registers
+(stopped unfinished).
 

@@ -11,9 +11,11 @@ memory BIST, scan and a register ring.
 
 ![routed top, run V](runs/combiner_routed.png)
 
-Release 1.2, not signed off (see Status: its layout fails timing on new
-nets, and sign-off's equivalence and RTL checks find it unequal to the
-patched RTL in the QR array's copy control). It is release 1.0's routed top with one functional ECO that
+Release 1.2, not signed off (see Status: on run Z2 sign-off fails on the
+slew of two nets at ss and nothing else, with equivalence to the patched
+RTL proved; the stage's fix, commit 9d3dc20, has no signed-off run at this
+commit). It is release
+1.0's routed top with one functional ECO that
 holds four RTL changes (specification, Release 1.2): the snapshot takes
 `SNAP_EN` once for each vector, in the cycle of its beat 0 at T1 (review
 C7); the ring bridge takes the core reset through one synchronizer and ends
@@ -31,8 +33,8 @@ build and runs at commit 115d97f.
 Release 1.0 is run V: `make signoff` on a clean checkout of commit c3a9867,
 from the RTL of commit 9207d7f to GDS at both levels, with the project's own
 checks passing on that build, and `signoff run --release` at both levels
-on it at commit 291e385. Release 1.2's layout is run Z, the ECO stage
-on run Y's database, where run Y is release 1.0 built again from the same
+on it at commit 291e385. Release 1.2's layout is run Z2, `make
+combiner-eco` on run Y's database, where run Y is release 1.0 built again from the same
 files (`make beam-final beam-abstract combiner-final`) on an empty build
 folder; run Y's database was not compared with run V's, whose files are not
 kept (`runs/combiner_eco_1_2.rst`). The partition outline is
@@ -67,11 +69,11 @@ kept (`runs/combiner_eco_1_2.rst`). The partition outline is
 | release 1.2: core reset between an accepted access's status and its start | ends in error, bridge free again, never hangs | passes (cut reads fetch 3, cut writes set `WRITE_ERROR`); release 1.1 runs the access on the reset core or hangs the bridge | bench `test=core_reset,then=cut_access`, `make eco-repairs-fault` and `make eco-repairs-bench` |
 | release 1.2: solve requested during a rebuild | keeps the solver's last copy | `SOLVE_SEQ` 40 and the kept weights; release 1.1 gives `SOLVE_SEQ` 4 | bench `test=clamp,then=rebuild_solve`, same targets |
 | release 1.2: strobe one or two cycles after a solve-requesting strobe | a swap miss counted, no second marker | passes; release 1.1 counts none | bench `test=symbols,then=close_strobes`, same targets |
-| release 1.2 sign-off | SIGNOFF PASS | SIGNOFF FAIL: setup, slew and capacitance on two new nets, clock slew, hold on four pins, equivalence (1,551 registers), RTL match (4,164 registers), and LVS without the partition's sign-off on run Y (see Open) | `signoff run signoff/combiner_eco.toml --record` on run Z, on the files of commit d4c39e5 with the next commit's ECO configuration (`runs/combiner_eco_1_2.rst`) |
-| release 1.2 setup and hold, every mode, ss and ff, extracted | no negative slack | setup -21.033 ns at ss (36 enable pins of the copy registers' row 4 on one new `o21ai_0`, 2,895 endpoints), hold -0.044 ns at ff (`u_timing.complete`, 4 endpoints) | same run |
-| release 1.2 ECO: cells added, cells moved, nets routed again | 107, 0, 161 (the planned change) | 107, 0, 417 | same run |
-| release 1.2 own checks | pass | scan shift 50 chains (140 to 557 flops), flat timing FAIL (setup -21.032 ns at ss, hold -0.044 ns at ff, one unconstrained endpoint in shift: `u_core_reset_seen.sync_q1/D`), SRAM read +2.152 ns, four-state: all pass | `make scan-shift-eco`, `flat-timing-eco`, `sram-capture-eco`, `four-state-eco` on run Z |
-| release 1.2 idle power in a downlink slot | 15% of full load | not measured: the run had not ended at this commit | `make idle-power-eco` on run Z |
+| release 1.2 sign-off | SIGNOFF PASS | SIGNOFF FAIL, 29 passed: slew at ss on two nets (8 pins, worst 1.358 ns against 1 ns), open the goal on nets routed again; equivalence with the patched synthesis and RTL, frozen, LVS, DRC, clocks, slack, gate-level runs pass | `signoff run signoff/combiner_eco.toml --record` on run Z2, commit cd68a09 (`runs/combiner_eco_1_2.rst`) |
+| release 1.2 setup and hold, every mode, ss and ff, extracted | no negative slack | setup +0.102 ns at ss, hold +0.008 ns at ff | same run |
+| release 1.2 ECO: cells added, cells moved, nets routed again | 93, 0, 154 (the planned change) | 93, 0, 317 | same run |
+| release 1.2 own checks | pass | scan shift 50 chains (140 to 557 flops), flat timing PASS (setup +0.103 ns at ss, hold +0.006 ns at ff, shift +9.978 ns), SRAM read +2.151 ns, four-state: all pass | `make scan-shift-eco`, `flat-timing-eco`, `sram-capture-eco`, `four-state-eco` on run Z2 |
+| release 1.2 idle power in a downlink slot | 15% of full load | 2.83% (3.797 mW against 134.219 mW) | `make idle-power-eco` on run Z2 |
 
 ## Documents
 
@@ -88,7 +90,8 @@ kept (`runs/combiner_eco_1_2.rst`). The partition outline is
 
 The tools are those installed on the machine: OpenROAD-flow-scripts
 (`$FLOW_HOME`), OpenROAD and OpenSTA, Yosys, Verilator, Icarus Verilog,
-KLayout's Python module (`$PYTHON_EXE`), Python 3 with NumPy, and the
+KLayout's Python module (`$PYTHON_EXE`), Python 3 with NumPy, Z3 (the
+`z3` command, for the proof of the ECO's patch), and the
 machine's `signoff` command, which is the project's sign-off and is not part
 of this repository.
 
@@ -128,10 +131,10 @@ own checks, and `make handoff`.
 
 ## Status
 
-Release 1.2 figures come from run Z, the ECO stage of commit d4c39e5 on
-run Y's database, and its sign-off and own checks on that commit's files
-with the ECO level's frozen list, goals and pending row of the commit that
-follows it, which records them; release 1.1's (run W,
+Release 1.2 figures come from run Z2, `make combiner-eco` with the flow
+files of commit e5ea5c6 on run Y's database, its sign-off at commit cd68a09
+(the frozen list corrected) and its own checks; run Z, the first layout of
+release 1.2, failed sign-off and is kept in the run record; release 1.1's (run W,
 `runs/combiner_eco.rst`) are superseded; release 1.0's from run V, commits c3a9867 (flow and own
 checks), 291e385 (top sign-off) and 6e58090 (partition sign-off). Run V is
 `make signoff` on a clean clone of c3a9867 with an empty build folder: 4
@@ -169,11 +172,14 @@ Release 1.2:
   release 1.2 (`make eco-unit`, 8,699 checks) and its new checks fail on
   release 1.1 (`make eco-unit-fault`). On the patched copy the twelve bench
   runs, lock, design, mutants and coverage pass.
-- Run Z adds 107 cells (3 registers, 57 cells, 3 repeaters, 44 antenna
-  diodes), moves none, and routes 417 nets again against the 161 whose pins
-  change (`runs/combiner_eco_1_2.rst`). The patch is found by simulation
-  (`flow/combiner_eco/netlist_patch.py`, `patch_loop.py`); its proof is
-  sign-off's equivalence check, which fails on run Z (see Open).
+- Run Z2 adds 93 cells (3 registers, 56 cells, 3 repeaters, 8 buffers and
+  5 delay cells of the new logic's timing repair, 18 antenna diodes), moves
+  none, and routes 317 nets again against the 154 whose pins change
+  (`runs/combiner_eco_1_2.rst`). The patch is found by simulation
+  (`flow/combiner_eco/netlist_patch.py`) and proved by a SAT solver on
+  every input that it reaches (`prove_patch.py`, in `patch_loop.py`);
+  sign-off's equivalence checks against the patched synthesis and the
+  patched RTL pass on run Z2.
 
 Closed:
 
@@ -211,42 +217,24 @@ Closed:
 
 Open and weak points:
 
-- Release 1.2 is not signed off, so its layout is not for hand-off yet. The
-  ECO level's sign-off of run Z fails on slack (setup -21.033 ns at ss,
-  hold -0.044 ns at ff), slew and capacitance, clock slew (163.35 ps at tt
-  on the new `snap_en_vector` flop, placed 156 um from its clock leaf's
-  neighbour), and equivalence, and gives an error on LVS.
-  Causes, read in the reports: the patch drives the enable of 36 copy
-  registers of the QR array's row 4 (`u_qr.copy_factor[4][*]`, spread over
-  340 x 510 um) from one new `o21ai_0` (`eco_9`, 446 fF against 27), and
-  the new driver of the copy-request net (`eco_3`, a `nor2_1`) carries 257
-  fF against 63; the stage sizes no new cell and buffers no new net. The
-  four hold misses are the `u_timing.complete` flops, whose D pins left
-  their hold buffers for the new logic. LVS needs the partition's sign-off
-  on the same build, which run Y did not have when it ran (the partition's
-  sign-off on run Y, made afterwards: SIGNOFF PASS, 29 passed). The
-  equivalence check finds 1,551 registers, most of them the QR array's
-  copy registers, whose next state differs from the patched synthesis, and
-  two registers that the syntheses merge differently without a partner;
-  all 1,551 lie in the fan-out of the copy request, whose replacement rests
-  on a released net that the random patterns took for the old request but
-  that differs from it in rarer states (whether reachable was not read).
-  The RTL check fails on 4,164 registers and 174 macro inputs (among them
-  `u_window2`'s SRAM address), not yet read. All 24 gate-level bench runs
-  pass on the final netlist. The verdict: SIGNOFF FAIL, 23 passed; failed
-  equiv, rtl, lvs, slack, clocks, electrical, levels (no partition
-  sign-off on run Y when it ran); open goals. `runs/signoff.csv` keeps run
-  W's rows, since run Z is not a release. The goal on nets
-  routed again is open too (417 against 161, `signoff/pending`). Next: size
-  and buffer the new nets and repair hold on the changed pins in the stage,
-  place new registers beside their clock leaf, prove each substitution
-  before use, then run it and the sign-off again.
-- Run Z was made in pieces at commit d4c39e5, not by one `make
-  combiner-eco`: the patch of a `make combiner-eco` run that stopped at the
-  diode step (no free sites, fixed by removing the fillers first), then
-  `flow/combiner_eco/eco.tcl` and the flow's report and GDS steps by their
-  commands. Run Y, release 1.0 built again, was not signed off again at
-  the top; its partition was (SIGNOFF PASS, 29 passed).
+- Release 1.2 is not signed off, so its layout is not for hand-off yet.
+  Run Z2's sign-off: SIGNOFF FAIL, 29 passed; failed electrical: slew at
+  ss on eight pins of two nets, the new net of `eco_25` (a `nor3_1`, 1.358
+  ns against 1 ns) and a released net whose driver `_072452_` now also
+  feeds the new `eco_11` (1.309 ns). The stage's timing read the released
+  SPEF for every released net, so that net kept its released wires without
+  the new branch and showed no fault. Commit 9d3dc20 leaves the changed
+  nets out of that SPEF and gives a new load on a released net a repeater
+  from 100 um; no run of it had been signed off at this commit. The goal
+  on nets routed again is open (317 against 154, `signoff/pending`): the
+  router moves neighbouring nets to clear the new wires. `runs/signoff.csv`
+  keeps run W's rows, since run Z2 is not a release.
+- Run Z, the first layout of release 1.2 (commit d4c39e5, made in pieces),
+  failed sign-off on setup, hold, slew, clock slew, equivalence and the RTL
+  check: its patch rested on a released net that random patterns had taken
+  for the old copy request. The record keeps it (`runs/combiner_eco_1_2.rst`).
+  Run Y, release 1.0 built again, was not signed off again at the top; its
+  partition was (SIGNOFF PASS, 29 passed).
 - The solver's copy registers have no reset, so a solve requested during
   the first rebuild after a core reset, with no copy taken since, uses an
   undefined copy and reports `SOLVE_SEQ` 0 (specification, Rebuild); no
