@@ -21,8 +21,9 @@ it. Commit 9207d7f added five clock gates at the top (section Clocks).
 
 Release 1.2 is release 1.0's layout with one functional ECO in the
 snapshot, the ring bridge, the QR array's copy control and the timing block
-(specification, Release 1.2): three registers, their logic and three
-repeaters, with no pin, macro or released cell moved. The pins, macros and
+(specification, Release 1.2): three registers, their logic, repeaters,
+the buffers and delay cells of its timing repair and antenna diodes, with
+no pin, macro or released cell moved. The pins, macros and
 clock roots below hold for it unchanged; one top ``clk`` scan chain holds
 557 flops instead of 556 and the ``ring_clk`` chain 140 instead of 138.
 

@@ -333,10 +333,55 @@ stage reads (``flow/combiner_eco/spef_without.py``), so that those nets
 are estimated with their new branches, and gives a new load on a released
 net a repeater from 100 um instead of 300 (commit 9d3dc20).
 
+Run Z3
+------
+
+Run Z3 is ``make combiner-eco`` from end to end on run Y's database at
+commit 9d3dc20 (73 minutes: the patch loop 11, the stage 48, the report
+and GDS steps 14). The patch is run Z2's, proved in the same six rounds.
+With the changed nets estimated, the timing lines before repair show six
+hold endpoints, and repair_design sees and mends the slew of the new
+logic; nine released nets now feed new cells through a repeater::
+
+   eco: net22465 repeated by eco_repeater_0 from 105.4 um off its new load
+   eco: net22465 repeated by eco_repeater_1 from 103.6 um off its new load
+   eco: _015690_ repeated by eco_repeater_2 from 272.0 um off its new load
+   eco: u_ring_node.beat\[1\] repeated by eco_repeater_3 from 210.6 um off its new load
+   eco: u_ring_node.beat\[0\] repeated by eco_repeater_4 from 210.6 um off its new load
+   eco: net29168 repeated by eco_repeater_5 from 148.6 um off its new load
+   eco: net25702 repeated by eco_repeater_6 from 966.8 um off its new load
+   eco: net29271 repeated by eco_repeater_7 from 794.3 um off its new load
+   eco: _014790_ repeated by eco_repeater_8 from 335.0 um off its new load
+   eco: timing before repair: worst setup slack 0.089 ns, worst hold slack -0.064 ns
+   eco: timing after repair_design: setup endpoints failing 0, hold 5, slew pins over 0, capacitance 0
+   eco: timing repair added 12 cells: wire29418 ... wire29425 hold29426 ... hold29429
+   eco: hold: u_timing.swap_due$_DFFE_PN0P_/D at -0.049 ns (setup 8.797 ns) gets eco_hold_029432
+   eco: timing with delay cells: worst setup slack 0.089 ns, worst hold slack -0.000 ns
+   eco: 155 nets to route: ...
+   eco: diodes, round 1: 23 cells added
+   eco: released cells whose inputs have other drivers at the end: 34 (...)
+
+The hold endpoint left at -0.000 ns on the estimate is a released one
+(``u_reg_file.bus_rdata[1]``'s scan input), which the stage may not
+change; which of its nets' estimates moved it was not read. The first two repeaters feed the
+new synchronizer's reset: the stage judged their distance from the
+registers' logic target, before it placed them beside their scan
+neighbours, where the reset net passes; the reset needs no repeater there.
+The detailed router went from 506 faults to none in six passes, and from
+339 to none in four on the diodes' nets. In all 104 cells are added: 3
+registers, 56 cells, 9 repeaters, 8 buffers and 5 delay cells, 23 diodes.
+The goals of ``signoff/combiner_eco.toml`` follow this run.
+
+Own checks on run Z3: scan shift passes (50 chains, 140 to 557 flops),
+flat timing passes in func, shift and bist at ss and ff (setup +0.102 ns,
+hold +0.006 ns, shift setup +9.964 ns), the SRAM read check passes
+(+2.146 ns), four-state passes. Run Z3's sign-off and idle power had not
+ended at this commit.
+
 .. image:: combiner_eco_1_2.png
 
 The picture shows the part of the top that holds the new cells (boxes) on
-run Z2's GDS.
+run Z3's GDS.
 
 Not run or not checked: ``make signoff`` from a clean checkout with the
 release 1.2 stage (about five hours); ``signoff run --release`` at the ECO

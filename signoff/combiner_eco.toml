@@ -204,14 +204,15 @@ except = [
 ]
 reason = "the registers, cells, repeaters and timing-repair cells of the ECO are new, and the listed released cells take new nets on some pins; flow/combiner_eco/eco.tcl prints both lists"
 
-# The planned change: the patch's 3 registers and 56 cells, 3 repeaters of
-# long inputs, 13 cells of the new logic's timing repair (8 buffers and 5
-# delay cells) and 18 antenna diodes on the new wires that break the rule;
-# no released cell moves; and the 149 nets whose pins the patch and its
-# repair change and the 5 that the diodes join are routed again.
+# The planned change: the patch's 3 registers and 56 cells, 9 repeaters on
+# released nets that feed new cells from 100 um or more, 13 cells of the
+# new logic's timing repair (8 buffers and 5 delay cells) and 23 antenna
+# diodes on the new wires that break the rule; no released cell moves; and
+# the 155 nets whose pins the patch and its repair change and the 5 that
+# the diodes join are routed again.
 [[goal]]
 figure = "cells_added"
-max = 93
+max = 104
 
 [[goal]]
 figure = "cells_moved"
@@ -219,4 +220,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 154
+max = 160

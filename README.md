@@ -13,8 +13,8 @@ memory BIST, scan and a register ring.
 
 Release 1.2, not signed off (see Status: on run Z2 sign-off fails on the
 slew of two nets at ss and nothing else, with equivalence to the patched
-RTL proved; the stage's fix, commit 9d3dc20, has no signed-off run at this
-commit). It is release
+RTL proved; the stage's fix, commit 9d3dc20, is run Z3, whose sign-off
+had not ended at this commit). It is release
 1.0's routed top with one functional ECO that
 holds four RTL changes (specification, Release 1.2): the snapshot takes
 `SNAP_EN` once for each vector, in the cycle of its beat 0 at T1 (review
@@ -218,14 +218,17 @@ Closed:
 Open and weak points:
 
 - Release 1.2 is not signed off, so its layout is not for hand-off yet.
-  Run Z2's sign-off: SIGNOFF FAIL, 29 passed; failed electrical: slew at
+  Run Z3 (`make combiner-eco` at commit 9d3dc20, 104 cells added, none
+  moved) passes scan shift, flat timing (+0.102 / +0.006 ns), the SRAM
+  read check (+2.146 ns) and four-state; its sign-off had not ended at this
+  commit, and the figures below stay run Z2's. Run Z2's sign-off: SIGNOFF FAIL, 29 passed; failed electrical: slew at
   ss on eight pins of two nets, the new net of `eco_25` (a `nor3_1`, 1.358
   ns against 1 ns) and a released net whose driver `_072452_` now also
   feeds the new `eco_11` (1.309 ns). The stage's timing read the released
   SPEF for every released net, so that net kept its released wires without
   the new branch and showed no fault. Commit 9d3dc20 leaves the changed
   nets out of that SPEF and gives a new load on a released net a repeater
-  from 100 um; no run of it had been signed off at this commit. The goal
+  from 100 um (run Z3). The goal
   on nets routed again is open (317 against 154, `signoff/pending`): the
   router moves neighbouring nets to clear the new wires. `runs/signoff.csv`
   keeps run W's rows, since run Z2 is not a release.
