@@ -288,3 +288,23 @@ hold at the fast corner. The record of each run is beside this table.
      - LVS error (no partition sign-off on run Y); slew and capacitance faults on two new nets
      - 107 cells added, 0 moved, 417 nets routed again (161 planned, pending); SIGNOFF FAIL
      - ``combiner_eco_1_2.rst``
+   * - release 1.2 ECO with the proved patch and timing repair, run Z2
+     - combiner
+     - ``make combiner-eco`` to GDS, sign-off (recorded, not committed)
+     - +0.102
+     - 0
+     - +0.008
+     - 0
+     - slew at ss, 8 pins on two nets (worst 1.358 ns)
+     - 93 cells added, 0 moved, 317 nets routed again (154 planned, pending); equivalence passes; SIGNOFF FAIL on slew
+     - ``combiner_eco_1_2.rst``
+   * - release 1.2 ECO with the changed nets estimated, run Z3
+     - combiner
+     - ``make combiner-eco`` to GDS at commit 9d3dc20, sign-off (recorded, not committed)
+     - +0.101
+     - 0
+     - +0.007
+     - 0
+     - slew at ss, 4 pins on one new net (1.351 ns)
+     - 104 cells added, 0 moved, 296 nets routed again (160 planned, pending); equivalence passes; SIGNOFF FAIL on slew
+     - ``combiner_eco_1_2.rst``

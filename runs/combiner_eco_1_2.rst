@@ -372,11 +372,37 @@ The detailed router went from 506 faults to none in six passes, and from
 registers, 56 cells, 9 repeaters, 8 buffers and 5 delay cells, 23 diodes.
 The goals of ``signoff/combiner_eco.toml`` follow this run.
 
+Sign-off of run Z3 (``signoff run signoff/combiner_eco.toml -j 8
+--record``, 94 minutes beside the own checks and a CI run) fails on slew
+alone::
+
+   FAIL  electrical   25 of 28 items passed
+           fail slew/func/ss_100C_1v60: 4 pins over; worst eco_31/A2 1.351 ns (at most 1), eco_42/B1 1.351 ns (at most 1)
+   OPEN  goals        6 of 7 items passed
+           fail nets_rerouted: 296 (at most 160)
+   SIGNOFF FAIL combiner_eco (not signed off): 29 passed; failed: electrical; open: goals; not applicable: rebuilt, faults, record
+
+Setup is +0.101 ns at ss and hold +0.007 ns at ff; equivalence with the
+patched synthesis and with the patched RTL, frozen, LVS, DRC, clocks and
+the 24 gate-level runs pass. The released net of run Z2's slew fault is
+mended by its repeater; the four pins left are the new net of ``eco_25``
+(a ``nor3_1``, 1.351 ns).
+
+Why the stage missed it, read on run Z3's database in a session of its
+own: with every net estimated on its pins' tree, ``eco_25/Y`` reads 1.615
+ns at ss; with the stage's SPEF of the released wires read over those
+estimates, 0.434 ns, and no slew fault anywhere. Reading the SPEF drops the
+estimates of the nets that it lacks, so in runs Z2 and Z3 the stage's
+repair saw the new nets without their wires, and the filter of commit
+9d3dc20 mended only the released net. Next: give the stage the new nets' estimates
+in the SPEF that it reads (or repair on the estimates and read the SPEF
+only for the reports), then run the stage and its sign-off again.
+
 Own checks on run Z3: scan shift passes (50 chains, 140 to 557 flops),
 flat timing passes in func, shift and bist at ss and ff (setup +0.102 ns,
 hold +0.006 ns, shift setup +9.964 ns), the SRAM read check passes
-(+2.146 ns), four-state passes. Run Z3's sign-off and idle power had not
-ended at this commit.
+(+2.146 ns), four-state passes; idle power passes (2.83%, 3.795 against
+134.218 mW).
 
 .. image:: combiner_eco_1_2.png
 
@@ -384,8 +410,8 @@ The picture shows the part of the top that holds the new cells (boxes) on
 run Z3's GDS.
 
 Not run or not checked: ``make signoff`` from a clean checkout with the
-release 1.2 stage (about five hours); ``signoff run --release`` at the ECO
-level, which cannot pass with the goal on nets routed again open; release
+release 1.2 stage (about five hours); ``make handoff`` on run Z2 or Z3;
+``signoff run --release`` at the ECO level, which cannot pass with the goal on nets routed again open; release
 1.0's top sign-off on run Y; the prover over the solver's registers
 (stopped unfinished).
 

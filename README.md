@@ -11,10 +11,9 @@ memory BIST, scan and a register ring.
 
 ![routed top, run V](runs/combiner_routed.png)
 
-Release 1.2, not signed off (see Status: on run Z2 sign-off fails on the
-slew of two nets at ss and nothing else, with equivalence to the patched
-RTL proved; the stage's fix, commit 9d3dc20, is run Z3, whose sign-off
-had not ended at this commit). It is release
+Release 1.2, not signed off (see Status: on run Z3 sign-off fails on the
+slew of one new net at ss and nothing else, with equivalence to the
+patched synthesis and RTL proved). It is release
 1.0's routed top with one functional ECO that
 holds four RTL changes (specification, Release 1.2): the snapshot takes
 `SNAP_EN` once for each vector, in the cycle of its beat 0 at T1 (review
@@ -33,8 +32,8 @@ build and runs at commit 115d97f.
 Release 1.0 is run V: `make signoff` on a clean checkout of commit c3a9867,
 from the RTL of commit 9207d7f to GDS at both levels, with the project's own
 checks passing on that build, and `signoff run --release` at both levels
-on it at commit 291e385. Release 1.2's layout is run Z2, `make
-combiner-eco` on run Y's database, where run Y is release 1.0 built again from the same
+on it at commit 291e385. Release 1.2's layout is run Z3, `make
+combiner-eco` at commit 9d3dc20 on run Y's database, where run Y is release 1.0 built again from the same
 files (`make beam-final beam-abstract combiner-final`) on an empty build
 folder; run Y's database was not compared with run V's, whose files are not
 kept (`runs/combiner_eco_1_2.rst`). The partition outline is
@@ -69,11 +68,11 @@ kept (`runs/combiner_eco_1_2.rst`). The partition outline is
 | release 1.2: core reset between an accepted access's status and its start | ends in error, bridge free again, never hangs | passes (cut reads fetch 3, cut writes set `WRITE_ERROR`); release 1.1 runs the access on the reset core or hangs the bridge | bench `test=core_reset,then=cut_access`, `make eco-repairs-fault` and `make eco-repairs-bench` |
 | release 1.2: solve requested during a rebuild | keeps the solver's last copy | `SOLVE_SEQ` 40 and the kept weights; release 1.1 gives `SOLVE_SEQ` 4 | bench `test=clamp,then=rebuild_solve`, same targets |
 | release 1.2: strobe one or two cycles after a solve-requesting strobe | a swap miss counted, no second marker | passes; release 1.1 counts none | bench `test=symbols,then=close_strobes`, same targets |
-| release 1.2 sign-off | SIGNOFF PASS | SIGNOFF FAIL, 29 passed: slew at ss on two nets (8 pins, worst 1.358 ns against 1 ns), open the goal on nets routed again; equivalence with the patched synthesis and RTL, frozen, LVS, DRC, clocks, slack, gate-level runs pass | `signoff run signoff/combiner_eco.toml --record` on run Z2, commit cd68a09 (`runs/combiner_eco_1_2.rst`) |
-| release 1.2 setup and hold, every mode, ss and ff, extracted | no negative slack | setup +0.102 ns at ss, hold +0.008 ns at ff | same run |
-| release 1.2 ECO: cells added, cells moved, nets routed again | 93, 0, 154 (the planned change) | 93, 0, 317 | same run |
-| release 1.2 own checks | pass | scan shift 50 chains (140 to 557 flops), flat timing PASS (setup +0.103 ns at ss, hold +0.006 ns at ff, shift +9.978 ns), SRAM read +2.151 ns, four-state: all pass | `make scan-shift-eco`, `flat-timing-eco`, `sram-capture-eco`, `four-state-eco` on run Z2 |
-| release 1.2 idle power in a downlink slot | 15% of full load | 2.83% (3.797 mW against 134.219 mW) | `make idle-power-eco` on run Z2 |
+| release 1.2 sign-off | SIGNOFF PASS | SIGNOFF FAIL, 29 passed: slew at ss on the four pins of one new net (worst 1.351 ns against 1 ns), open the goal on nets routed again; equivalence with the patched synthesis and RTL, frozen, LVS, DRC, clocks, slack, gate-level runs pass | `signoff run signoff/combiner_eco.toml --record` on run Z3, commit a39ba0b (`runs/combiner_eco_1_2.rst`) |
+| release 1.2 setup and hold, every mode, ss and ff, extracted | no negative slack | setup +0.101 ns at ss, hold +0.007 ns at ff | same run |
+| release 1.2 ECO: cells added, cells moved, nets routed again | 104, 0, 160 (the planned change) | 104, 0, 296 | same run |
+| release 1.2 own checks | pass | scan shift 50 chains (140 to 557 flops), flat timing PASS (setup +0.102 ns at ss, hold +0.006 ns at ff, shift +9.964 ns), SRAM read +2.146 ns, four-state: all pass | `make scan-shift-eco`, `flat-timing-eco`, `sram-capture-eco`, `four-state-eco` on run Z3 |
+| release 1.2 idle power in a downlink slot | 15% of full load | 2.83% (3.795 mW against 134.218 mW) | `make idle-power-eco` on run Z3 |
 
 ## Documents
 
@@ -131,10 +130,10 @@ own checks, and `make handoff`.
 
 ## Status
 
-Release 1.2 figures come from run Z2, `make combiner-eco` with the flow
-files of commit e5ea5c6 on run Y's database, its sign-off at commit cd68a09
-(the frozen list corrected) and its own checks; run Z, the first layout of
-release 1.2, failed sign-off and is kept in the run record; release 1.1's (run W,
+Release 1.2 figures come from run Z3, `make combiner-eco` at commit
+9d3dc20 on run Y's database, its sign-off at commit a39ba0b and its own
+checks; runs Z and Z2, the earlier layouts of release 1.2, failed
+sign-off and are kept in the run record; release 1.1's (run W,
 `runs/combiner_eco.rst`) are superseded; release 1.0's from run V, commits c3a9867 (flow and own
 checks), 291e385 (top sign-off) and 6e58090 (partition sign-off). Run V is
 `make signoff` on a clean clone of c3a9867 with an empty build folder: 4
@@ -172,14 +171,14 @@ Release 1.2:
   release 1.2 (`make eco-unit`, 8,699 checks) and its new checks fail on
   release 1.1 (`make eco-unit-fault`). On the patched copy the twelve bench
   runs, lock, design, mutants and coverage pass.
-- Run Z2 adds 93 cells (3 registers, 56 cells, 3 repeaters, 8 buffers and
-  5 delay cells of the new logic's timing repair, 18 antenna diodes), moves
-  none, and routes 317 nets again against the 154 whose pins change
+- Run Z3 adds 104 cells (3 registers, 56 cells, 9 repeaters, 8 buffers
+  and 5 delay cells of the new logic's timing repair, 23 antenna diodes),
+  moves none, and routes 296 nets again against the 160 whose pins change
   (`runs/combiner_eco_1_2.rst`). The patch is found by simulation
   (`flow/combiner_eco/netlist_patch.py`) and proved by a SAT solver on
   every input that it reaches (`prove_patch.py`, in `patch_loop.py`);
   sign-off's equivalence checks against the patched synthesis and the
-  patched RTL pass on run Z2.
+  patched RTL pass on runs Z2 and Z3.
 
 Closed:
 
@@ -218,20 +217,22 @@ Closed:
 Open and weak points:
 
 - Release 1.2 is not signed off, so its layout is not for hand-off yet.
-  Run Z3 (`make combiner-eco` at commit 9d3dc20, 104 cells added, none
-  moved) passes scan shift, flat timing (+0.102 / +0.006 ns), the SRAM
-  read check (+2.146 ns) and four-state; its sign-off had not ended at this
-  commit, and the figures below stay run Z2's. Run Z2's sign-off: SIGNOFF FAIL, 29 passed; failed electrical: slew at
-  ss on eight pins of two nets, the new net of `eco_25` (a `nor3_1`, 1.358
-  ns against 1 ns) and a released net whose driver `_072452_` now also
-  feeds the new `eco_11` (1.309 ns). The stage's timing read the released
-  SPEF for every released net, so that net kept its released wires without
-  the new branch and showed no fault. Commit 9d3dc20 leaves the changed
-  nets out of that SPEF and gives a new load on a released net a repeater
-  from 100 um (run Z3). The goal
-  on nets routed again is open (317 against 154, `signoff/pending`): the
-  router moves neighbouring nets to clear the new wires. `runs/signoff.csv`
-  keeps run W's rows, since run Z2 is not a release.
+  Run Z3's sign-off: SIGNOFF FAIL, 29 passed; failed electrical: slew at
+  ss on the four pins of the new net of `eco_25` (a `nor3_1`, 1.351 ns
+  against 1 ns). The stage reads the SPEF of the released wires over its
+  estimates, and reading it drops the estimates of the nets that it lacks,
+  so its repair saw the new nets without their wires: on run Z3's
+  database `eco_25/Y` reads 1.615 ns estimated and 0.434 ns once that SPEF
+  is read. Next: give the stage the new nets' estimates in the SPEF that
+  it reads, then run it and its sign-off again. Run Z2 failed the same
+  way on that net and on a released net that fed a new cell, which run
+  Z3's repeater mends. The goal on nets routed again is open (296 against
+  160, `signoff/pending`): the router moves neighbouring nets to clear the
+  new wires. `runs/signoff.csv` keeps run W's rows, since run Z3 is not a
+  release.
+- In run Z3 the new synchronizer's two flops take their reset through two
+  repeaters that they need no more: the stage judged the distance from
+  their logic target before placing them beside their scan neighbours.
 - Run Z, the first layout of release 1.2 (commit d4c39e5, made in pieces),
   failed sign-off on setup, hold, slew, clock slew, equivalence and the RTL
   check: its patch rested on a released net that random patterns had taken
