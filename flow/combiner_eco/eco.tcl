@@ -688,6 +688,34 @@ foreach {inst point} $repeaters {
 foreach inst $added {
     lappend removed {*}[place_cell $block $inst [centre $inst]]
 }
+# slew and capacitance of the placed cells' nets on the estimates alone
+set now_free $free_nets
+foreach inst $added {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend now_free [[$iterm getNet] getName]
+        }
+    }
+}
+set masters [dict create]
+foreach inst [concat $created $added [lmap {inst point} $repeaters {set inst}]] {
+    dict set masters [$inst getName] [list $inst [[$inst getMaster] getName]]
+}
+set resized [eco_timing::design_pass $block [lsort [concat $new_names [lmap inst $added {$inst getName}]]] \
+    [lsort -unique $now_free]]
+say "second repair_design added [llength $resized] cells: [join [lmap inst $resized {$inst getName}] { }]"
+foreach inst $resized {
+    lappend removed {*}[place_cell $block $inst [centre $inst]]
+    lappend added $inst
+}
+# a placed new cell that the repair sized up takes a spot of its new width
+dict for {name item} $masters {
+    lassign $item inst master
+    if {[[$inst getMaster] getName] ne $master} {
+        say "$name sized from $master to [[$inst getMaster] getName]; it takes a new spot"
+        lappend removed {*}[place_cell $block $inst [centre $inst]]
+    }
+}
 # the placed cells' nets on their pins' tree again, the released ones as
 # extracted
 eco_timing::parasitics [eco_timing::changed_nets $block]

@@ -20,7 +20,7 @@ foreach inst [$block getInsts] {
 if {[info exists ::env(ECO_LOG)]} {
     set in [open $::env(ECO_LOG)]
     while {[gets $in line] >= 0} {
-        if {[regexp {^eco: (?:timing repair|second hold repair|hold pass) added [0-9]+ cells: ?(.*)$} $line -> repaired]} {
+        if {[regexp {^eco: (?:timing repair|second hold repair|hold pass|second repair_design) added [0-9]+ cells: ?(.*)$} $line -> repaired]} {
             lappend names {*}$repaired
         }
     }

@@ -171,11 +171,20 @@ proc eco_timing::repair {block new free_nets} {
     variable hold_margin
     variable max_wire_length
     read_sdc $::env(ECO_SDC)
-    parasitics [changed_nets $block]
+    # slew and capacitance on the estimates alone: reading a SPEF drops the
+    # estimates of the nets that it lacks, so with the released SPEF read
+    # the new nets had no wire, and run Z3's sign-off found eco_25's new
+    # net at 1.351 ns of slew at ss (1.615 ns estimated, 0.434 ns with the
+    # SPEF read)
     set before [hold_released $block $new $free_nets]
-    report "before repair"
+    set_wire_rc -signal -resistance $::route_eco::wire_resistance -capacitance $::route_eco::wire_capacitance
+    set_wire_rc -clock -resistance $::route_eco::wire_resistance -capacitance $::route_eco::wire_capacitance
+    estimate_parasitics -placement
+    report "estimated, before repair"
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
-    report "after repair_design"
+    report "estimated, after repair_design"
+    parasitics [changed_nets $block]
+    report "before timing repair"
     repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_gate_cloning -skip_pin_swap \
         -skip_buffer_removal -max_passes 20
     repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
@@ -267,4 +276,18 @@ proc eco_timing::hold_pins {block new_nets} {
         }
     }
     return $added
+}
+
+# slew and capacitance again on the estimates alone, once the cells stand
+# where they go
+proc eco_timing::design_pass {block new free_nets} {
+    variable slew_margin
+    variable cap_margin
+    variable max_wire_length
+    set before [hold_released $block $new $free_nets]
+    estimate_parasitics -placement
+    report "estimated, placed"
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
+    report "estimated, after the second repair_design"
+    return [release $block $new $before]
 }
