@@ -394,9 +394,19 @@ ns at ss; with the stage's SPEF of the released wires read over those
 estimates, 0.434 ns, and no slew fault anywhere. Reading the SPEF drops the
 estimates of the nets that it lacks, so in runs Z2 and Z3 the stage's
 repair saw the new nets without their wires, and the filter of commit
-9d3dc20 mended only the released net. Next: give the stage the new nets' estimates
-in the SPEF that it reads (or repair on the estimates and read the SPEF
-only for the reports), then run the stage and its sign-off again.
+9d3dc20 mended only the released net.
+
+Commit aa88a12 runs repair_design on the estimates alone, before the cells
+are placed and again once they stand in their spots (a placed cell that it
+sizes up takes a new spot), and keeps the SPEF of the released wires for
+the setup and hold repair and the reports. A dry run of it on run Z3's
+patch (``ECO_DRY=1``, stopped before routing) sized ``eco_25`` from
+``nor3_1`` to ``nor3_4`` and ``eco_31`` up, added 14 buffers, left no new
+net over the slew or capacitance limit on the estimates (the 44 pins over
+are released nets, which the estimate reads longer than their extracted
+wires), and gave five new endpoints delay cells; that stage has not been
+routed or signed off, so ``make combiner-eco`` at that commit no longer
+makes run Z3, which commit 9d3dc20 makes.
 
 Own checks on run Z3: scan shift passes (50 chains, 140 to 557 flops),
 flat timing passes in func, shift and bist at ss and ff (setup +0.102 ns,

@@ -33,7 +33,8 @@ Release 1.0 is run V: `make signoff` on a clean checkout of commit c3a9867,
 from the RTL of commit 9207d7f to GDS at both levels, with the project's own
 checks passing on that build, and `signoff run --release` at both levels
 on it at commit 291e385. Release 1.2's layout is run Z3, `make
-combiner-eco` at commit 9d3dc20 on run Y's database, where run Y is release 1.0 built again from the same
+combiner-eco` at commit 9d3dc20 (not at the head, whose stage has a later
+fix) on run Y's database, where run Y is release 1.0 built again from the same
 files (`make beam-final beam-abstract combiner-final`) on an empty build
 folder; run Y's database was not compared with run V's, whose files are not
 kept (`runs/combiner_eco_1_2.rst`). The partition outline is
@@ -223,8 +224,12 @@ Open and weak points:
   estimates, and reading it drops the estimates of the nets that it lacks,
   so its repair saw the new nets without their wires: on run Z3's
   database `eco_25/Y` reads 1.615 ns estimated and 0.434 ns once that SPEF
-  is read. Next: give the stage the new nets' estimates in the SPEF that
-  it reads, then run it and its sign-off again. Run Z2 failed the same
+  is read. Commit aa88a12 runs repair_design on the estimates alone,
+  before and after placement; a dry run of it on run Z3's patch, stopped
+  before routing, sized `eco_25` to `nor3_4` and left no new net over the
+  limits on the estimates. It has not been routed or signed off, and `make
+  combiner-eco` at that commit and later no longer makes run Z3 (commit
+  9d3dc20 does). Next: run the stage to GDS and its sign-off again. Run Z2 failed the same
   way on that net and on a released net that fed a new cell, which run
   Z3's repeater mends. The goal on nets routed again is open (296 against
   160, `signoff/pending`): the router moves neighbouring nets to clear the
