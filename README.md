@@ -12,8 +12,8 @@ memory BIST, scan and a register ring.
 ![routed top, run V](runs/combiner_routed.png)
 
 Release 1.2, not signed off (see Status: on run Z3 sign-off fails on the
-slew of one new net at ss and nothing else, with equivalence to the
-patched synthesis and RTL proved). It is release
+slew of one new net at ss, with equivalence to the patched synthesis and
+RTL proved, and leaves the goal on nets routed again open). It is release
 1.0's routed top with one functional ECO that
 holds four RTL changes (specification, Release 1.2): the snapshot takes
 `SNAP_EN` once for each vector, in the cycle of its beat 0 at T1 (review
