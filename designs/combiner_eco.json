@@ -82,7 +82,7 @@
       "+test=bist_traffic",
       "+test=core_reset +then=cut_access",
       "+test=ring_reset",
-      "+test=clamp +then=rebuild_solve"
+      "+test=clamp +then=rebuild_solve+reset_rebuild"
     ]
   },
   "spec": "doc/spec.rst",

@@ -352,11 +352,14 @@ initialization requests a rebuild at the next accepted snapshot.
 
 A solve requested at the strobe that starts a rebuild, with no solve running,
 copies the factor before it is cleared. A copy requested while the rebuild
-clears or replays the factor is not taken. The solve then uses the solver's
-last copy, reports that copy's ``SOLVE_SEQ``, and applies the ``OUT_SHIFT``
-and ``BEAM_DIR`` taken at its start. The copy registers have no reset, so if no copy has been
-taken since a core reset, such a solve uses the copy taken before the reset
-(undefined after power-up) and reports ``SOLVE_SEQ`` 0.
+clears or replays the factor is not taken if a copy has been completed since
+the last core reset. The solve then uses the solver's last copy, reports
+that copy's ``SOLVE_SEQ``, and applies the ``OUT_SHIFT`` and ``BEAM_DIR``
+taken at its start. With no copy completed since the core reset, the request
+waits until the rebuild has ended and then copies the rebuilt factor; the
+solve reports the number of snapshots that factor holds as its
+``SOLVE_SEQ``, which can be one below the number of replayed slots when the
+last replayed snapshot is still on its way into the array.
 
 A window clear, a core reset or a BIST run cancels a pending rebuild, and a
 window clear or BIST start stops a running replay after the snapshot in
@@ -1061,7 +1064,8 @@ one functional ECO (``make combiner-eco``):
   ``u_ring_bridge.u_core_reset_seen``, and an accepted core access that a
   core reset cuts before its start ends in error (interface, Register ring).
 * A copy that the solver asks for while a rebuild clears or replays the
-  factor is answered without a copy (Rebuild).
+  factor is answered without a copy if one has been completed since the
+  core reset, and waits for the rebuild's end otherwise (Rebuild).
 * A marker clears the timing block's copy of the complete flags at once, and
   a swap is due from the strobe that requests a solve (Solver and weight
   load).

@@ -10,7 +10,7 @@
      // ring operations and status
      localparam [1:0] RING_WRITE = 2'd1;
      localparam [1:0] RING_READ  = 2'd2;
-@@ -71,6 +74,10 @@
+@@ -71,6 +74,11 @@
      localparam integer CUSTOM_REGISTERS        = 12;
      localparam integer CUSTOM_STOP_IF_FAULT    = 13;
      localparam integer CUSTOM_SPIKE_CLAMP      = 14;
@@ -18,10 +18,11 @@
 +    localparam integer CUSTOM_CUT_ACCESS       = 16;
 +    localparam integer CUSTOM_REBUILD_SOLVE    = 17;
 +    localparam integer CUSTOM_CLOSE_STROBES    = 18;
++    localparam integer CUSTOM_RESET_REBUILD    = 19;
  
      localparam integer LATENCY = 10;
      localparam integer PLAN_SIZE = 4096;
-@@ -120,6 +127,7 @@
+@@ -120,6 +128,7 @@
  
      // run options
      string  test_name;
@@ -29,7 +30,7 @@
      string  fault_name;
      integer fault_port;
      real    period_ns;
-@@ -147,6 +155,11 @@
+@@ -147,6 +156,11 @@
      always @(posedge clk)
          cycle = cycle + 1;
  
@@ -41,7 +42,7 @@
      // failures
      integer errors;
      integer checks;
-@@ -1180,6 +1193,26 @@
+@@ -1180,6 +1194,31 @@
                  core_reset_test(q);
                  drive_idle;
              end
@@ -65,10 +66,15 @@
 +                close_strobes_test;
 +                drive_idle;
 +            end
++            CUSTOM_RESET_REBUILD: begin
++                drive_idle;
++                reset_rebuild_test;
++                drive_idle;
++            end
              CUSTOM_STOP_IF_FAULT:
                  if (fault_name != "") begin
                      $display("note: fault run ends after the BIST checks");
-@@ -2184,6 +2217,654 @@
+@@ -2184,6 +2223,805 @@
              fail($sformatf("fetch of %04h returned status %0d", address, status));
      endtask
  
@@ -644,6 +650,157 @@
 +        reg_write(REBUILD_PERIOD, 32'd4096);
 +    endtask
 +
++    // solve requested during the first rebuild after a core reset
++    // The copy taken before the core reset belongs to no factor since the
++    // reset, so the solve must wait for the rebuilt factor or solve on the
++    // initialized one. Its SOLVE_SEQ m must name a factor since the reset,
++    // and its weights must be those of the first m snapshots of the window:
++    // a second core reset and a solve of those m snapshots alone, with the
++    // same steering and OUT_SHIFT, gives the reference. The three passes
++    // (before the reset, the rebuild, the reference) share one loop, since
++    // the bench's compiler inlines every task at each call.
++    localparam integer RESET_FIRST_SNAPSHOTS = 30;
++    localparam integer RESET_REBUILD_SNAPSHOTS = 20;
++
++    reg [31:0] reset_first_words [0:31];
++    reg [31:0] reset_held_words [0:31];
++    reg [31:0] reset_held_shifts;
++
++    task automatic reset_rebuild_test;
++        reg [159:0] entry;
++        reg [159:0] window;
++        reg [31:0]  accepted;
++        reg [31:0]  dropped;
++        reg [31:0]  solves;
++        reg [31:0]  status;
++        integer     scene;
++        integer     rebuild_strobe;
++        integer     pass;
++        integer     m;
++        integer     k;
++        bit         same;
++        bit         ok;
++        string      what;
++
++        scene = snapshot_scene();
++        quiet_window;
++        m = 0;
++        for (pass = 0; pass < 3; pass = pass + 1) begin
++            if (pass == 2 && (m < 1 || m > RESET_REBUILD_SNAPSHOTS))
++                break;
++            // a core reset before the second and third passes
++            if (pass > 0) begin
++                drive_idle;
++                assert_core_reset;
++                repeat (4) drive_idle;
++                rst_n = 1'b1;
++                repeat (8) drive_idle;
++                reg_expect(RING_STATUS, 32'h1, 32'h7);
++                reg_write(RING_STATUS, 32'h1);
++                $display("note: cycle %0d: core reset before pass %0d", cycle, pass);
++            end
++            reg_write(REBUILD_PERIOD, 32'd0);
++            reg_write(SNAP_DECIM, 32'd0);
++            reg_write(OUT_SHIFT, pass == 2 ? 32'd20 : 32'd15);
++            aim_beams({5'd22, 5'd14, 5'd6, 5'd29});
++            reg_write(COMMAND, CODEBOOK_VALID);
++            reg_expect(STATUS, 32'h1, 32'h3C9);
++            reg_write(CONTROL, SNAP_EN);
++            reg_read(ACCEPT_COUNT, accepted);
++            reg_read(DROP_COUNT, dropped);
++            reg_read(SOLVE_COUNT, solves);
++
++            // snapshots in a guard symbol; the reference takes the first m
++            // of the rebuild pass's window
++            if (pass < 2) begin
++                window = symbol_entry(2'd1, pass == 0 ? RESET_FIRST_SNAPSHOTS : RESET_REBUILD_SNAPSHOTS, 20);
++                window[143:136] = scene;
++                window[95:88] = 8'd200;
++            end else
++                window[127:112] = m;
++            play_symbol(window);
++            drive_idle;
++            reg_expect(ACCEPT_COUNT, accepted + window[127:112], 32'hFFFF_FFFF);
++
++            // a rebuild with no copy since the reset; the solve is requested
++            // at a pilot strobe while it replays, with one vector to drop
++            if (pass == 1) begin
++                reg_write(COMMAND, REBUILD);
++                reg_expect(STATUS, 32'h200, 32'h340);
++                entry = symbol_entry(2'd2, 8, 0);
++                entry[143:136] = scene;
++                play_symbol(entry);
++                rebuild_strobe = strobe_cycle;
++                drive_idle;
++                reg_poll(STATUS, 32'h40, 32'h340, 200, ok);
++                if (!ok)
++                    fail("the rebuild after a core reset shows no replay");
++                reg_write(OUT_SHIFT, 32'd20);
++            end
++            reg_write(CONTROL, SNAP_EN | SOLVE_EN);
++            reg_expect(CONTROL, SNAP_EN | SOLVE_EN, 32'hFFFF_FFFF);
++            if (pass != 1) begin
++                drive_strobe_only(2'd2);
++                drive_idle;
++                what = pass == 0 ? "solve before the core reset" : "solve of the same snapshots after a second core reset";
++            end else begin
++                entry = symbol_entry(2'd3, 1, 10);
++                entry[143:136] = scene;
++                play_symbol(entry);
++                $display("note: cycle %0d: pilot strobe %0d cycles after the strobe that started the rebuild after a core reset",
++                         cycle, strobe_cycle - rebuild_strobe);
++                reg_read(STATUS, status);
++                check_equal("STATUS after the pilot strobe of the rebuild after a core reset", status, 32'h40, 32'h340);
++                reg_write(CONTROL, 32'd0);
++                reg_expect(DROP_COUNT, dropped + 1, 32'hFFFF_FFFF);
++                what = "solve requested during the rebuild after a core reset";
++            end
++
++            solve_readback(solves + 1, what);
++            if (pass == 0) begin
++                check_equal({"SOLVE_SEQ of the ", what}, read_m, RESET_FIRST_SNAPSHOTS, 32'hFFFF);
++                for (k = 0; k < 32; k = k + 1)
++                    reset_first_words[k] = read_words[k];
++            end else if (pass == 1) begin
++                m = read_m;
++                if (m < 1 || m > RESET_REBUILD_SNAPSHOTS)
++                    fail($sformatf("SOLVE_SEQ of the %0s is %0d, not a factor of 1 to %0d snapshots since the reset",
++                                   what, m, RESET_REBUILD_SNAPSHOTS));
++                same = 1'b1;
++                for (k = 0; k < 32; k = k + 1) begin
++                    if (read_words[k] != reset_first_words[k])
++                        same = 1'b0;
++                    reset_held_words[k] = read_words[k];
++                end
++                reset_held_shifts = read_shifts;
++                if (same)
++                    fail({"WEIGHTS of the ", what, " are those of the solve before the reset"});
++            end else begin
++                check_equal({"SOLVE_SEQ of the ", what}, read_m, m, 32'hFFFF);
++                for (k = 0; k < 32; k = k + 1)
++                    check_equal($sformatf("WEIGHTS beam %0d antenna %0d of the solve requested during the rebuild after a core reset",
++                                          k / 8, k % 8), reset_held_words[k], read_words[k], 32'hFFFF_FFFF);
++                check_equal("BEAM_SHIFT of the solve requested during the rebuild after a core reset", reset_held_shifts,
++                            read_shifts, 32'h1F1F_1F1F);
++            end
++
++            // the next strobe swaps the solve in
++            pending_bank = bank_from_readback();
++            reg_write(CONTROL, 32'd0);
++            entry = symbol_entry(2'd1, 8, 0);
++            entry[143:136] = scene;
++            play_symbol(entry);
++            drive_idle;
++            if (pass == 1) begin
++                reg_poll(STATUS, 32'h0, 32'h340, 400, ok);
++                if (!ok)
++                    fail("the rebuild after a core reset did not end");
++            end
++        end
++        reg_write(OUT_SHIFT, 32'd15);
++        reg_write(REBUILD_PERIOD, 32'd4096);
++    endtask
++
 +    // swap decisions at close strobes
 +    // A data strobe sends the marker of a finished solve and requests the
 +    // next; a downlink strobe follows 1, 2 or 3 cycles later and a guard
@@ -723,7 +880,7 @@
      // run
      integer rotation_cells;
      integer bist_cycles;
-@@ -2253,6 +2934,8 @@
+@@ -2253,6 +3091,8 @@
          trace = $test$plusargs("trace");
          if (!$value$plusargs("test=%s", test_name))
              test_name = "workload";
@@ -732,7 +889,7 @@
          if (!$value$plusargs("sram_fault=%s", fault_name))
              fault_name = "";
          if (!$value$plusargs("sram_fault_port=%d", fault_port))
-@@ -2270,6 +2953,7 @@
+@@ -2270,6 +3110,7 @@
  
          header_checks;
          run_plan;
@@ -740,17 +897,17 @@
  
          // drain and close
          wait_control;
-@@ -2282,6 +2966,42 @@
+@@ -2282,6 +3123,44 @@
          final_report;
      end
  
-+    // phases after the plan, named in a comma-separated list by +then
++    // phases after the plan, named by +then and joined by '+'
 +    task automatic run_then;
 +        integer first;
 +        integer k;
 +        first = 0;
 +        for (k = 0; k <= then_name.len(); k = k + 1)
-+            if (k == then_name.len() || then_name[k] == ",") begin
++            if (k == then_name.len() || then_name[k] == "+") begin
 +                if (k > first)
 +                    run_phase(then_name.substr(first, k - 1));
 +                first = k + 1;
@@ -769,6 +926,8 @@
 +            entry[95:64] = CUSTOM_REBUILD_SOLVE;
 +        else if (name == "close_strobes")
 +            entry[95:64] = CUSTOM_CLOSE_STROBES;
++        else if (name == "reset_rebuild")
++            entry[95:64] = CUSTOM_RESET_REBUILD;
 +        else begin
 +            fail({"no phase named ", name});
 +            return;

@@ -1,7 +1,7 @@
 # Release 1.2: one functional ECO on release 1.0's routed top. rtl/, tb/
 # and the unit tests stay as released; the change is the patches below,
 # applied to copies.
-ECO_PATCHES = eco/assertion.patch eco/snapshot.patch eco/ring.patch eco/rebuild.patch eco/swap.patch eco/bench.patch \
+ECO_PATCHES = eco/assertion.patch eco/snapshot.patch eco/ring.patch eco/rebuild.patch eco/copy_held.patch eco/swap.patch eco/bench.patch \
 	eco/ring_unit.patch
 ECO_FAULT_PATCHES = eco/assertion.patch eco/bench.patch
 ECO_PREVIOUS_PATCHES = eco/assertion.patch eco/snapshot.patch eco/bench.patch
@@ -97,6 +97,9 @@ sram-capture-eco:
 # copy. The clock-gate cell takes the project's own model. --assert is added
 # because Verilator 5.032 leaves immediate assertions off without it (5.046
 # checks them by default).
+# -O0: the bench is some 18 MB of C++, which -O1 took 13 minutes or more to
+# compile; the runs take seconds either way
+ECO_BENCH_OPT ?= -O0
 ECO_BENCH_ARGS = +verilator+seed+1 +test=clear +then=snap_enable +period_ns=13.02
 ECO_BENCH_LOG = run.test=clear,then=snap_enable.log
 ECO_BENCH_FILES = $(shell $(PYTHON) -c 'import json; d = json.load(open("designs/combiner.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
@@ -111,7 +114,7 @@ define eco_bench
 	    --output-groups 4 --output-split-cfuncs 1000 -I$(1)/tb/models -I$(1)/tb -I$(1)/rtl -I$(1) \
 	    $(1)/tb/power_clock_gate.v $(addprefix $(1)/,$(ECO_BENCH_FILES)) > $(2)/build.log 2>&1 \
 	    || { tail -20 $(2)/build.log; exit 1; }
-	MAKEFLAGS= make -s -C $(2)/obj -f Vbench.mk -j 4 OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE= > $(2)/compile.log 2>&1 \
+	MAKEFLAGS= make -s -C $(2)/obj -f Vbench.mk -j 4 OPT_FAST=$(ECO_BENCH_OPT) OPT_GLOBAL=$(ECO_BENCH_OPT) OBJCACHE= > $(2)/compile.log 2>&1 \
 	    || { tail -20 $(2)/compile.log; exit 1; }
 	timeout 300 $(2)/obj/bench $(ECO_BENCH_ARGS) > $(2)/$(ECO_BENCH_LOG) 2>&1; echo "exit $$?" >> $(2)/$(ECO_BENCH_LOG)
 endef

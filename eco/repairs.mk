@@ -1,7 +1,7 @@
 # one sign-off run for each repair of release 1.2, the repair's phase
 # following the run's plan
 comma := ,
-REPAIRS_RUNS = test=core_reset,then=cut_access test=clamp,then=rebuild_solve test=symbols,then=close_strobes
+REPAIRS_RUNS = test=core_reset,then=cut_access test=clamp,then=rebuild_solve+reset_rebuild test=symbols,then=close_strobes
 REPAIRS_FIRST = $(firstword $(REPAIRS_RUNS))
 REPAIRS_FAULT_DIR = build/eco/repairs_fault
 REPAIRS_BENCH_DIR = build/eco/repairs_bench
@@ -23,7 +23,8 @@ endef
 # The first error of each run must be its defect: a cut access that runs on
 # the freshly reset core or hangs the bridge, the solve during a rebuild
 # copying the partly replayed factor, and no miss at strobes 1 or 2 cycles
-# after a marker.
+# after a marker. Release 1.1 fails the run of the rebuild repairs in its
+# first phase.
 eco-repairs-fault: eco-previous
 	$(call eco_bench,$(ECO_PREVIOUS),$(REPAIRS_FAULT_DIR))
 	$(call repairs_runs,$(REPAIRS_FAULT_DIR))
@@ -32,7 +33,7 @@ eco-repairs-fault: eco-previous
 	    log=$(REPAIRS_FAULT_DIR)/run.$$run.log; \
 	    case $$run in \
 	        *cut_access) defect='core reset in a ring (read|write), pulse [-0-9.]+ ns from the edge of beat 3: (accepted and cut|a later write)';; \
-	        *rebuild_solve) defect='SOLVE_SEQ of the solve requested during the rebuild';; \
+	        *reset_rebuild) defect='SOLVE_SEQ of the solve requested during the rebuild';; \
 	        *close_strobes) defect='SWAP_MISS_COUNT after a downlink strobe [12] cycles? after the marker';; \
 	    esac; \
 	    first=$$(grep -m 1 '^error: ' $$log); \
@@ -97,3 +98,26 @@ eco-unit-fault:
 	grep -q '^  sampled copy: [0-9]* rises, [1-9][0-9]* changes' $$log \
 	    || { echo "eco-unit-fault: release 1.1's copy of the core reset was not caught, see $$log"; exit 1; }; \
 	echo "ECO-UNIT-FAULT PASS"
+
+# The copy kept during a rebuild must be one taken since the core reset:
+# release 1.2 without eco/copy_held.patch must fail the rebuild run at the
+# first solve requested during a rebuild after a core reset, and only there.
+HELD_RUN = test=clamp,then=rebuild_solve+reset_rebuild
+HELD_FAULT = build/eco/held_fault
+HELD_FAULT_PATCHES = $(filter-out eco/copy_held.patch,$(ECO_PATCHES))
+
+.PHONY: eco-held-fault
+eco-held-fault: ECO_BENCH_ARGS = +verilator+seed+1 +$(subst $(comma), +,$(HELD_RUN)) +period_ns=13.02
+eco-held-fault: ECO_BENCH_LOG = run.$(HELD_RUN).log
+eco-held-fault:
+	$(call eco_copy,$(HELD_FAULT)/source,$(HELD_FAULT_PATCHES))
+	$(call eco_bench,$(HELD_FAULT)/source,$(HELD_FAULT)/bench)
+	@log=$(HELD_FAULT)/bench/run.$(HELD_RUN).log; \
+	first=$$(grep -m 1 '^error: ' $$log); \
+	if ! grep -q '^BENCH FAIL' $$log; then \
+	    echo "eco-held-fault: release 1.2 without the copy's reset flag passes, see $$log"; exit 1; \
+	elif echo "$$first" | grep -q 'SOLVE_SEQ of the solve requested during the rebuild after a core reset is 0,'; then \
+	    echo "$$first"; grep -c '^error: ' $$log; echo "ECO-HELD-FAULT PASS"; \
+	else \
+	    echo "eco-held-fault: release 1.2 without the copy's reset flag fails before its defect, see $$log"; exit 1; \
+	fi

@@ -50,7 +50,7 @@ step four-state make --no-print-directory four-state
 
 # release 1.2 on the patched copy: its bench, mutants and coverage, the
 # four-state check, the ring unit test, and each repair's run failing on
-# the release it mends
+# the release or patch set it mends
 step eco-source make --no-print-directory eco-source
 step combiner-eco-bench signoff_step signoff/combiner_eco.toml "$out/combiner_eco.bench" --only lock,design,bench,mutants,coverage
 step four-state-eco make --no-print-directory four-state-eco
@@ -59,6 +59,7 @@ step eco-unit-fault make --no-print-directory eco-unit-fault
 step eco-fault make --no-print-directory eco-fault
 step eco-repairs-fault make --no-print-directory eco-repairs-fault
 step eco-repairs-bench make --no-print-directory eco-repairs-bench
+step eco-held-fault make --no-print-directory eco-held-fault
 
 # the partition through global placement, and its constraints on that database
 step beam-place make --no-print-directory beam-place

@@ -74,8 +74,8 @@ proc is_inverter {inst} {
     return [regexp {__(clk)?inv_} [[$inst getMaster] getName]]
 }
 
-# the clock port a clock pin hangs from, through buffers and inverters;
-# empty behind a clock gate
+# the clock port, or the net that a clock gate drives, above a clock pin's
+# tree of buffers and inverters, as synthesis names its clock net
 proc clock_source {iterm} {
     set net [$iterm getNet]
     while {1} {
@@ -84,7 +84,7 @@ proc clock_source {iterm} {
         }
         set inst [[driver $net] getInst]
         if {![is_buffer $inst] && ![is_inverter $inst]} {
-            return ""
+            return [$net getName]
         }
         foreach pin [$inst getITerms] {
             if {[$pin isInputSignal]} {
@@ -606,9 +606,10 @@ proc blocked {x0 y0 x1 y1} {
     return 0
 }
 
-# the nearest spot in a window that grows until one is found
+# the nearest spot in a window that grows until one is found; a target
+# over a partition or an SRAM needs the widest windows
 proc place_cell {block inst target} {
-    foreach {dx dy} {60000 30000 150000 60000 300000 120000} {
+    foreach {dx dy} {60000 30000 150000 60000 300000 120000 600000 400000 1200000 800000} {
         set window [list [expr {[lindex $target 0] - $dx}] [expr {[lindex $target 1] - $dy}] \
             [expr {[lindex $target 0] + $dx}] [expr {[lindex $target 1] + $dy}]]
         set removed [place_in_window $block $inst $target $window]
@@ -616,7 +617,7 @@ proc place_cell {block inst target} {
             return $removed
         }
     }
-    error "eco: no free run of fillers for [$inst getName] near the target"
+    error "eco: no free run of fillers for [$inst getName] near its target $target"
 }
 
 proc place_in_window {block inst target window} {
