@@ -144,7 +144,7 @@ odb = "build/flow_combiner_eco/results/sky130hd/combiner/base/6_final.odb"
 gds = "build/flow_combiner_eco/results/sky130hd/combiner/base/6_final.gds"
 
 # Release 1.2 is release 1.0's routed top with the changes of eco/ put in
-# by the ECO stage (flow/combiner_eco/eco.tcl): three registers, the new
+# by the ECO stage (flow/combiner_eco/eco.tcl): four registers, the new
 # logic and its repeaters, the released cells whose pins move (among them
 # the scan neighbours of the new registers and the driver whose net the
 # new copy request drives), and antenna diodes.
@@ -154,6 +154,7 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "net
 except = [
     "u_snapshot.snap_en_vector*",
     "u_ring_bridge.u_core_reset_seen.*",
+    "u_qr.copy_held*",
     "eco_*",
     "wire29418",
     "wire29419",
@@ -163,12 +164,30 @@ except = [
     "wire29423",
     "wire29424",
     "wire29425",
-    "hold29426",
-    "hold29427",
-    "hold29428",
-    "hold29429",
+    "wire29426",
+    "wire29427",
+    "wire29428",
+    "wire29429",
+    "wire29430",
+    "wire29431",
+    "max_length29432",
+    "wire29433",
+    "wire29434",
+    "wire29435",
+    "wire29436",
+    "load_slew29437",
+    "wire29443",
+    "wire29444",
+    "wire29445",
+    "wire29446",
+    "wire29447",
+    "wire29448",
+    "wire29449",
+    "wire29450",
+    "wire29451",
+    "wire29452",
+    "wire29453",
     "_066311_",
-    "_121967_",
     "_066426_",
     "_072468_",
     "_072473_",
@@ -176,26 +195,28 @@ except = [
     "_110260_",
     "_113206_",
     "_113216_",
+    "_121967_",
     "_122431_",
-    "_122438_",
     "place20263",
     "place20272",
     "place20292",
     "place20293",
     "u_qr.copy_done$_DFF_PN0_",
     "u_qr.copy_wait$_DFF_PN0_",
+    "u_qr.init_pending$_DFFE_PN1P_",
+    "u_ring_bridge.request$_DFFE_PN0P_",
     "u_ring_bridge.u_ack_sync.sync_q1$_DFF_PN0_",
     "u_ring_bridge.u_ack_sync.sync_q2$_DFF_PN0_",
     "u_ring_bridge.u_active_sync.sync_q1$_DFF_PN0_",
     "u_ring_bridge.u_active_sync.sync_q2$_DFF_PN0_",
     "u_ring_bridge.waiting$_DFFE_PN0P_",
+    "u_ring_node.after_idle$_DFF_PN0_",
     "u_ring_node.core_access$_DFFE_PN0P_",
     "u_ring_node.read_state[1]$_DFF_PN0_",
     "u_ring_node.read_state[2]$_DFF_PN0_",
-    "u_ring_node.ring_out_data[10]$_DFF_PN0_",
     "u_ring_node.ring_out_data[3]$_DFF_PN0_",
     "u_ring_node.write_error$_DFF_PN0_",
-    "u_snapshot.decim_count[5]$_DFFE_PN0P_",
+    "u_snapshot.win_addr[1]$_DFFE_PN0P_",
     "u_timing.complete[0]$_DFF_PN0_",
     "u_timing.complete[1]$_DFF_PN0_",
     "u_timing.complete[2]$_DFF_PN0_",
@@ -204,15 +225,15 @@ except = [
 ]
 reason = "the registers, cells, repeaters and timing-repair cells of the ECO are new, and the listed released cells take new nets on some pins; flow/combiner_eco/eco.tcl prints both lists"
 
-# The planned change: the patch's 3 registers and 56 cells, 9 repeaters on
-# released nets that feed new cells from 100 um or more, 13 cells of the
-# new logic's timing repair (8 buffers and 5 delay cells) and 23 antenna
+# The planned change: the patch's 4 registers and 59 cells, 9 repeaters on
+# released nets that feed new cells from 100 um or more, 36 cells of the
+# new logic's timing repair (31 buffers and 5 delay cells) and 25 antenna
 # diodes on the new wires that break the rule; no released cell moves; and
-# the 155 nets whose pins the patch and its repair change and the 5 that
+# the 187 nets whose pins the patch and its repair change and the 5 that
 # the diodes join are routed again.
 [[goal]]
 figure = "cells_added"
-max = 104
+max = 133
 
 [[goal]]
 figure = "cells_moved"
@@ -220,4 +241,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 160
+max = 192

@@ -67,7 +67,8 @@ kept (`runs/combiner_eco_1_2.rst`). The partition outline is
 | die against the requirements | 2,840 x 1,420 um, corrected to 3,500 x 1,750 um (specification, Floorplan) | 3,500 x 1,750 um | run V |
 | release 1.2: SNAP_EN write on each beat, array busy and idle | offers as the interface states, gate open at every decision | passes; release 1.0 fails at beat 3 with the array idle | bench `test=clear,then=snap_enable`, `make eco-fault` (`runs/snapshot_enable.rst`) |
 | release 1.2: core reset between an accepted access's status and its start | ends in error, bridge free again, never hangs | passes (cut reads fetch 3, cut writes set `WRITE_ERROR`); release 1.1 runs the access on the reset core or hangs the bridge | bench `test=core_reset,then=cut_access`, `make eco-repairs-fault` and `make eco-repairs-bench` |
-| release 1.2: solve requested during a rebuild | keeps the solver's last copy | `SOLVE_SEQ` 40 and the kept weights; release 1.1 gives `SOLVE_SEQ` 4 | bench `test=clamp,then=rebuild_solve`, same targets |
+| release 1.2: solve requested during a rebuild | keeps the solver's last copy | `SOLVE_SEQ` 40 and the kept weights; release 1.1 gives `SOLVE_SEQ` 4 | bench `test=clamp,then=rebuild_solve+reset_rebuild`, same targets |
+| release 1.2: solve requested during the first rebuild after a core reset, no copy since | weights of a factor since the reset, named by `SOLVE_SEQ` | waits for the rebuilt factor: `SOLVE_SEQ` 19 of 20 replayed, all 32 words and the shifts equal to a solve of those 19 snapshots alone; without `eco/copy_held.patch`, `SOLVE_SEQ` 0 and the weights from before the reset | same bench run, `make eco-repairs-bench` and `make eco-held-fault` |
 | release 1.2: strobe one or two cycles after a solve-requesting strobe | a swap miss counted, no second marker | passes; release 1.1 counts none | bench `test=symbols,then=close_strobes`, same targets |
 | release 1.2 sign-off | SIGNOFF PASS | SIGNOFF FAIL, 29 passed: slew at ss on the four pins of one new net (worst 1.351 ns against 1 ns), open the goal on nets routed again; equivalence with the patched synthesis and RTL, frozen, LVS, DRC, clocks, slack, gate-level runs pass | `signoff run signoff/combiner_eco.toml --record` on run Z3, commit a39ba0b (`runs/combiner_eco_1_2.rst`) |
 | release 1.2 setup and hold, every mode, ss and ff, extracted | no negative slack | setup +0.101 ns at ss, hold +0.007 ns at ff | same run |
@@ -115,6 +116,7 @@ of this repository.
 | `make eco-synth`, `make combiner-eco` | the patched synthesis, and the ECO stage on release 1.0's routed top with the flow's report and GDS steps |
 | `make eco-fault`, `make eco-bench` | the `SNAP_EN` bench run on release 1.0's RTL, which must fail at the C7 step, and on the patched copy, which must pass |
 | `make eco-repairs-fault`, `make eco-repairs-bench` | the three repairs' bench runs on release 1.1, each of which must fail at its defect, and on release 1.2, which must pass |
+| `make eco-held-fault` | the rebuild run on release 1.2 without `eco/copy_held.patch`, which must fail at the first solve requested during a rebuild after a core reset |
 | `make eco-unit`, `make eco-unit-fault` | the ring unit test on release 1.2, and its new checks failing on release 1.1 |
 | `make scan-shift-eco`, `flat-timing-eco`, `sram-capture-eco`, `four-state-eco`, `idle-power-eco` | the own checks on release 1.2 |
 | `make combiner-eco-image` | the ECO's cells as a table and a picture of the layout around them |
@@ -122,7 +124,8 @@ of this repository.
 `make ci` runs, in order: the cases check, the unit tests, `signoff` lock,
 design, bench, mutants and coverage at both levels, the four-state check,
 the same five on release 1.2's patched copy with the ring unit test on
-it, `make eco-fault`, `make eco-repairs-fault` and `make eco-repairs-bench`, the
+it, `make eco-fault`, `make eco-repairs-fault`, `make eco-repairs-bench` and
+`make eco-held-fault`, the
 partition's flow through placement and `signoff --early` on it, the top's
 synthesis and `signoff --early` on its netlist, and the floorplan check. It
 ends with a line `N passed, M failed`. `make signoff` runs release 1.0's
@@ -164,11 +167,14 @@ the views of all three levels, each with `HANDOFF-STA PASS`.
 Release 1.2:
 
 - The changes: `eco/snapshot.patch` (release 1.1's), `eco/ring.patch`,
-  `eco/rebuild.patch` and `eco/swap.patch`, with the offer assertion
+  `eco/rebuild.patch` with `eco/copy_held.patch`, and `eco/swap.patch`,
+  with the offer assertion
   (`eco/assertion.patch`), the bench phases (`eco/bench.patch`) and the
   ring unit test's checks (`eco/ring_unit.patch`). Each repair's phase
   fails on release 1.1 at its defect (`make eco-repairs-fault`) and passes
-  on release 1.2 (`make eco-repairs-bench`); the ring unit test passes on
+  on release 1.2 (`make eco-repairs-bench`); the rebuild run also fails on
+  release 1.2 without `eco/copy_held.patch` (`make eco-held-fault`:
+  `SOLVE_SEQ` 0 after a core reset); the ring unit test passes on
   release 1.2 (`make eco-unit`, 8,699 checks) and its new checks fail on
   release 1.1 (`make eco-unit-fault`). On the patched copy the twelve bench
   runs, lock, design, mutants and coverage pass.
@@ -244,10 +250,6 @@ Open and weak points:
   for the old copy request. The record keeps it (`runs/combiner_eco_1_2.rst`).
   Run Y, release 1.0 built again, was not signed off again at the top; its
   partition was (SIGNOFF PASS, 29 passed).
-- The solver's copy registers have no reset, so a solve requested during
-  the first rebuild after a core reset, with no copy taken since, uses an
-  undefined copy and reports `SOLVE_SEQ` 0 (specification, Rebuild); no
-  bench run drives it.
 - The `CAPABILITY` register's version field stays 1 in release 1.2, so
   software cannot tell the releases apart over the ring.
 - The review's probes behind E1, E3, E7 and E8 are not kept in the bench;
