@@ -21,11 +21,12 @@ it. Commit 9207d7f added five clock gates at the top (section Clocks).
 
 Release 1.2 is release 1.0's layout with one functional ECO in the
 snapshot, the ring bridge, the QR array's copy control and the timing block
-(specification, Release 1.2): three registers, their logic, repeaters,
+(specification, Release 1.2): four registers, their logic, repeaters,
 the buffers and delay cells of its timing repair and antenna diodes, with
 no pin, macro or released cell moved. The pins, macros and
-clock roots below hold for it unchanged; one top ``clk`` scan chain holds
-557 flops instead of 556 and the ``ring_clk`` chain 140 instead of 138.
+clock roots below hold for it unchanged; two top ``clk`` scan chains hold
+556 and 557 flops instead of 555 and 556, and the ``ring_clk`` chain 140
+instead of 138.
 
 ``make handoff`` writes the views of each level under ``build/handoff``, those
 of release 1.2 in ``build/handoff/combiner_eco``: GDS, LEF, Liberty at ss, tt

@@ -308,3 +308,13 @@ hold at the fast corner. The record of each run is beside this table.
      - slew at ss, 4 pins on one new net (1.351 ns)
      - 104 cells added, 0 moved, 296 nets routed again (160 planned, pending); equivalence passes; SIGNOFF FAIL on slew
      - ``combiner_eco_1_2.rst``
+   * - release 1.2 ECO with the copy's reset flag and repair on estimates, run Z4
+     - combiner
+     - ``make combiner-eco`` to GDS at commit 2377c35, sign-off (recorded, rows committed)
+     - +0.097
+     - 0
+     - +0.010
+     - 0
+     - none
+     - 133 cells added, 0 moved, 445 nets routed again (192 planned, pending); equivalence passes; SIGNOFF OPEN on the goal alone
+     - ``combiner_eco_1_2.rst``

@@ -18,9 +18,9 @@ eco-repairs-bench``). The first error of each on release 1.1:
   93.75 ns before the edge that registers beat 3 runs on the freshly reset
   core (fetch status 1, the register's reset value); later places of the
   pulse leave every later core access at status 2, the bridge hung.
-* ``test=clamp,then=rebuild_solve``: the solve requested 599 cycles into a
-  rebuild reports ``SOLVE_SEQ`` 4 instead of 40, with weights of the partly
-  replayed factor.
+* ``test=clamp,then=rebuild_solve+reset_rebuild``: the solve requested 599
+  cycles into a rebuild reports ``SOLVE_SEQ`` 4 instead of 40, with weights
+  of the partly replayed factor.
 * ``test=symbols,then=close_strobes``: a strobe one cycle after the marker
   counts no swap miss and sends the marker again.
 
@@ -28,6 +28,28 @@ On release 1.2 the cut read fetches status 3 and the cut write sets
 ``WRITE_ERROR`` at every place of the pulse between beat 0 and the start,
 ``SOLVE_SEQ`` stays 40 with the weights of the copy from before the rebuild,
 and strobes one, two and three cycles after the marker each count a miss.
+
+The rebuild repair of runs Z to Z3 left one case, found after run Z3: the
+QR array answered every copy request made during a rebuild's clear or
+replay without a copy, and its copy registers have no reset, so after a
+core reset with no copy taken since, the solve used the copy from before
+the reset (undefined after power-up), reported ``SOLVE_SEQ`` 0, and the
+next strobe swapped its weights into the partitions. The bench phase
+``reset_rebuild`` (second phase of the rebuild run) takes 30 snapshots and
+a solve that is swapped in, resets the core, takes 20 snapshots, starts a
+rebuild and requests a solve at a pilot strobe during the replay; then a
+second core reset and a solve of the first m snapshots of the same window,
+with the same steering and ``OUT_SHIFT``, give the reference. On release
+1.2 without ``eco/copy_held.patch`` (``make eco-held-fault``) it fails with
+``SOLVE_SEQ`` 0 and the weights of the solve before the reset. The patch
+adds ``copy_held``, which the core reset clears and a completed copy sets.
+A request during the rebuild is answered without a copy only with
+``copy_held`` set; otherwise it waits for the rebuild's end and copies the
+rebuilt factor. With it the solve reports ``SOLVE_SEQ`` 19 (the twentieth replayed
+snapshot was still on its way into the array when the rebuild ended), and
+its 32 weights and four shifts equal the reference's. The patch adds one
+register on the QR array's gated clock, so the stage now finds a scan
+neighbour by the net that a clock gate drives (commit 2377c35).
 
 The causes, read in the RTL: the ring side took the core reset's assertion
 unsampled, so registers that the core reset does not reset took it at
@@ -414,14 +436,80 @@ hold +0.006 ns, shift setup +9.964 ns), the SRAM read check passes
 (+2.146 ns), four-state passes; idle power passes (2.83%, 3.795 against
 134.218 mW).
 
-.. image:: combiner_eco_1_2.png
-
-The picture shows the part of the top that holds the new cells (boxes) on
-run Z3's GDS.
-
 Not run or not checked: ``make signoff`` from a clean checkout with the
 release 1.2 stage (about five hours); ``make handoff`` on run Z2 or Z3;
 ``signoff run --release`` at the ECO level, which cannot pass with the goal on nets routed again open; release
 1.0's top sign-off on run Y; the prover over the solver's registers
 (stopped unfinished).
 
+Run Z4
+------
+
+Run Z4 is ``make combiner-eco`` from end to end on run Y's database with
+the stage of commit 2377c35 and the patch that adds ``copy_held`` (66
+minutes: the patch loop 9, the stage 49, the report and GDS steps 9; a
+first start stopped because the new register's clock, ``qr_clk``, is a
+clock gate's output, for which the stage then found no scan neighbour, and
+a second because a buffer of the second repair_design stood over a
+partition, farther than the stage's widest window, from any free run of
+fillers; commit 2377c35 mends both). The patch was proved in seven rounds
+(5,170 pins equal, none differing). The stage's lines::
+
+   eco: patch: 4 registers, 59 cells, 28 pins moved, 1 drivers moved, 0 released cells mended
+   eco: u_qr.copy_held$_DFFE_PN0P_ (sky130_fd_sc_hd__sdfrtp_1) ahead of u_qr.init_pending$_DFFE_PN1P_ on clknet_leaf_516_qr_clk, 11.0 um away; chain of 556 flops, 555 before
+   eco: u_snapshot.snap_en_vector$_DFFE_PN0P_ (sky130_fd_sc_hd__sdfrtp_1) ahead of u_snapshot.win_addr\[1\]$_DFFE_PN0P_ on final_eco_clknet_1_6, 300.6 um away; chain of 557 flops, 556 before
+   eco: timing estimated, after repair_design: setup endpoints failing 593, hold 29, slew pins over 49, capacitance 3
+   eco: timing before timing repair: worst setup slack 0.089 ns, worst hold slack -0.097 ns
+   eco: timing repair added 20 cells: wire29418 ... load_slew29437
+   eco: second repair_design added 11 cells: wire29443 ... wire29453
+   eco: hold pass added 5 cells: eco_hold_029459 ... eco_hold_429463
+   eco: timing with delay cells: worst setup slack 0.089 ns, worst hold slack -0.000 ns
+   eco: 187 nets to route: ...
+   eco: antenna: 2 nets break the rule after routing
+   eco: diodes, round 1: 25 cells added
+   eco: antenna: 0 nets break the rule after routing
+
+The estimated lines count released nets on their pins' tree, which reads
+them longer than their extracted wires (the 593 setup endpoints are
+released ones); the lines without "estimated" read the released SPEF. The
+new ``snap_en_vector`` stands beside its scan neighbour 300.6 um from its
+logic target, where run Z3 found one nearer; why the nearest matching
+neighbour moved was not read. As in run Z3, the first two repeaters
+(``eco_repeater_0`` and ``eco_repeater_1``) feed the new synchronizer's
+reset, which needs none beside the scan neighbours. In all 133 cells are
+added: 4 registers, 59 cells, 9 repeaters, 31 buffers and 5 delay cells,
+25 diodes; 204 fillers give way and no released cell moves. The goals of
+``signoff/combiner_eco.toml`` follow this run.
+
+Own checks on run Z4: scan shift passes (50 chains, 140 to 557 flops, 458
+s), flat timing passes in func, shift and bist at ss and ff (setup +0.099
+ns, hold +0.008 ns, shift setup +9.967 ns), the SRAM read check passes
+(+2.147 ns over 320 paths) and four-state passes (0 of 52 control bits
+unknown).
+
+Sign-off of run Z4 (``signoff run signoff/combiner_eco.toml -j 8
+--record`` on the files of commit 7a3ab23, 116 minutes beside the own
+checks and a CI run) leaves only the goal on nets routed again open::
+
+   PASS  electrical   28 of 28 items passed
+   PASS  slack        69 of 69 items passed
+   PASS  frozen       8 of 8 items passed
+   OPEN  goals        6 of 7 items passed
+           fail nets_rerouted: 445 (at most 192)
+   SIGNOFF OPEN combiner_eco (not signed off): 30 passed; open: goals; not applicable: rebuilt, faults, record
+
+Setup is +0.097 ns at ss and hold +0.010 ns at ff; equivalence with the
+patched synthesis and with the patched RTL, the RTL check, frozen (4 clock
+tree and 143 netlist changes, all listed), LVS, DRC, clocks, IR drop,
+crossings, the 12 bench runs and the 24 gate-level runs, mutants and
+coverage pass. The slew fault of runs Z2 and Z3 is gone: repair_design on
+the estimates before and after placement (commit aa88a12) sized the new
+cells and buffered their nets. The router moved 445 nets in all: 835
+faults after its first pass over the new wires and 323 after the diodes,
+cleared by moving neighbouring wires (``signoff/pending``). The run wrote
+its 23 figures to ``runs/signoff.csv`` in place of run W's.
+
+.. image:: combiner_eco_1_2.png
+
+The picture shows the part of the top that holds the new cells (boxes) on
+run Z4's GDS.

@@ -53,17 +53,17 @@ combiner_eco,bench_qr_interval_cycles,340
 combiner_eco,bench_rotation_cells,2
 combiner_eco,bench_uplink_window_end_ns,1.57819e+06
 combiner_eco,bench_uplink_window_start_ns,1.50684e+06
-combiner_eco,cell_area_um2,1.04519e+06
+combiner_eco,cell_area_um2,1.04636e+06
 combiner_eco,core_area_um2,5.90965e+06
 combiner_eco,die_area_um2,6.125e+06
-combiner_eco,excepted_endpoints,6506
+combiner_eco,excepted_endpoints,8624
 combiner_eco,exceptions,19
-combiner_eco,hold_slack_ns,0.004992
+combiner_eco,hold_slack_ns,0.009977
 combiner_eco,max_delays_ns,103.02
 combiner_eco,period_ns,13.02
-combiner_eco,power_mw,187.565
+combiner_eco,power_mw,187.63
 combiner_eco,qr_interval_cell_cycles,680
-combiner_eco,setup_slack_ns,0.089063
-combiner_eco,synth_cells,76154
-combiner_eco,timed_endpoints,114859
-combiner_eco,wire_length_um,5.98678e+06
+combiner_eco,setup_slack_ns,0.097412
+combiner_eco,synth_cells,76050
+combiner_eco,timed_endpoints,114895
+combiner_eco,wire_length_um,6.00048e+06

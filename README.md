@@ -11,20 +11,22 @@ memory BIST, scan and a register ring.
 
 ![routed top, run V](runs/combiner_routed.png)
 
-Release 1.2, not signed off (see Status: on run Z3 sign-off fails on the
-slew of one new net at ss, with equivalence to the patched synthesis and
-RTL proved, and leaves the goal on nets routed again open). It is release
-1.0's routed top with one functional ECO that
+Release 1.2, not signed off: on run Z4 sign-off gives SIGNOFF OPEN, 30
+passed, with every check of the layout passing and only the ECO's own goal
+on nets routed again open (445 against the 192 planned, see Status). It is
+release 1.0's routed top with one functional ECO that
 holds four RTL changes (specification, Release 1.2): the snapshot takes
 `SNAP_EN` once for each vector, in the cycle of its beat 0 at T1 (review
 C7); the ring bridge takes the core reset through one synchronizer and ends
 an accepted access that a core reset cuts before its start in error, where
 release 1.1 hung the bridge or ran the access on the freshly reset core; a
 solve requested while a rebuild clears or replays the factor keeps the
-solver's last copy, where release 1.1 solved on the partly replayed factor;
+solver's last copy, or with no copy since the core reset waits for the
+rebuilt factor, where release 1.1 solved on the partly replayed factor;
 and a strobe one or two cycles after a marker counts a swap miss. Each
 change has a bench run that fails on the release before it and passes on
-release 1.2. `rtl/` stays as released, so that `make` rebuilds release
+release 1.2, and the rebuild run also fails without the copy's reset flag
+(`eco/copy_held.patch`). `rtl/` stays as released, so that `make` rebuilds release
 1.0's database, and the changes are patches in `eco/` applied to a copy.
 The release 1.1 ECO stage (`flow/combiner_eco/release_1_1/`) is outside the
 build and runs at commit 115d97f.
@@ -32,9 +34,9 @@ build and runs at commit 115d97f.
 Release 1.0 is run V: `make signoff` on a clean checkout of commit c3a9867,
 from the RTL of commit 9207d7f to GDS at both levels, with the project's own
 checks passing on that build, and `signoff run --release` at both levels
-on it at commit 291e385. Release 1.2's layout is run Z3, `make
-combiner-eco` at commit 9d3dc20 (not at the head, whose stage has a later
-fix) on run Y's database, where run Y is release 1.0 built again from the same
+on it at commit 291e385. Release 1.2's layout is run Z4, `make
+combiner-eco` at commit 2377c35 on run Y's database, where run Y is release
+1.0 built again from the same
 files (`make beam-final beam-abstract combiner-final`) on an empty build
 folder; run Y's database was not compared with run V's, whose files are not
 kept (`runs/combiner_eco_1_2.rst`). The partition outline is
@@ -70,11 +72,11 @@ kept (`runs/combiner_eco_1_2.rst`). The partition outline is
 | release 1.2: solve requested during a rebuild | keeps the solver's last copy | `SOLVE_SEQ` 40 and the kept weights; release 1.1 gives `SOLVE_SEQ` 4 | bench `test=clamp,then=rebuild_solve+reset_rebuild`, same targets |
 | release 1.2: solve requested during the first rebuild after a core reset, no copy since | weights of a factor since the reset, named by `SOLVE_SEQ` | waits for the rebuilt factor: `SOLVE_SEQ` 19 of 20 replayed, all 32 words and the shifts equal to a solve of those 19 snapshots alone; without `eco/copy_held.patch`, `SOLVE_SEQ` 0 and the weights from before the reset | same bench run, `make eco-repairs-bench` and `make eco-held-fault` |
 | release 1.2: strobe one or two cycles after a solve-requesting strobe | a swap miss counted, no second marker | passes; release 1.1 counts none | bench `test=symbols,then=close_strobes`, same targets |
-| release 1.2 sign-off | SIGNOFF PASS | SIGNOFF FAIL, 29 passed: slew at ss on the four pins of one new net (worst 1.351 ns against 1 ns), open the goal on nets routed again; equivalence with the patched synthesis and RTL, frozen, LVS, DRC, clocks, slack, gate-level runs pass | `signoff run signoff/combiner_eco.toml --record` on run Z3, commit a39ba0b (`runs/combiner_eco_1_2.rst`) |
-| release 1.2 setup and hold, every mode, ss and ff, extracted | no negative slack | setup +0.101 ns at ss, hold +0.007 ns at ff | same run |
-| release 1.2 ECO: cells added, cells moved, nets routed again | 104, 0, 160 (the planned change) | 104, 0, 296 | same run |
-| release 1.2 own checks | pass | scan shift 50 chains (140 to 557 flops), flat timing PASS (setup +0.102 ns at ss, hold +0.006 ns at ff, shift +9.964 ns), SRAM read +2.146 ns, four-state: all pass | `make scan-shift-eco`, `flat-timing-eco`, `sram-capture-eco`, `four-state-eco` on run Z3 |
-| release 1.2 idle power in a downlink slot | 15% of full load | 2.83% (3.795 mW against 134.218 mW) | `make idle-power-eco` on run Z3 |
+| release 1.2 sign-off | SIGNOFF PASS | SIGNOFF OPEN, 30 passed, open only the goal on nets routed again; electrical, slack, equivalence with the patched synthesis and RTL, RTL check, frozen, LVS, DRC, clocks, IR drop, bench, gate-level runs, mutants and coverage pass | `signoff run signoff/combiner_eco.toml --record` on run Z4, commit 7a3ab23 (`runs/combiner_eco_1_2.rst`; figures in `runs/signoff.csv`) |
+| release 1.2 setup and hold, every mode, ss and ff, extracted | no negative slack | setup +0.097 ns at ss, hold +0.010 ns at ff | same run |
+| release 1.2 ECO: cells added, cells moved, nets routed again | 133, 0, 192 (the planned change) | 133, 0, 445 | same run |
+| release 1.2 own checks | pass | scan shift 50 chains (140 to 557 flops), flat timing PASS (setup +0.099 ns at ss, hold +0.008 ns at ff, shift +9.967 ns), SRAM read +2.147 ns, four-state: all pass | `make scan-shift-eco`, `flat-timing-eco`, `sram-capture-eco`, `four-state-eco` on run Z4 |
+| release 1.2 idle power in a downlink slot | 15% of full load | 2.83% (3.795 mW against 134.218 mW) on run Z3; run Z4's had not ended at this commit | `make idle-power-eco` on run Z3 |
 
 ## Documents
 
@@ -134,9 +136,9 @@ own checks, and `make handoff`.
 
 ## Status
 
-Release 1.2 figures come from run Z3, `make combiner-eco` at commit
-9d3dc20 on run Y's database, its sign-off at commit a39ba0b and its own
-checks; runs Z and Z2, the earlier layouts of release 1.2, failed
+Release 1.2 figures come from run Z4, `make combiner-eco` at commit
+2377c35 on run Y's database, its sign-off at commit 7a3ab23 and its own
+checks; runs Z, Z2 and Z3, the earlier layouts of release 1.2, failed
 sign-off and are kept in the run record; release 1.1's (run W,
 `runs/combiner_eco.rst`) are superseded; release 1.0's from run V, commits c3a9867 (flow and own
 checks), 291e385 (top sign-off) and 6e58090 (partition sign-off). Run V is
@@ -178,14 +180,16 @@ Release 1.2:
   release 1.2 (`make eco-unit`, 8,699 checks) and its new checks fail on
   release 1.1 (`make eco-unit-fault`). On the patched copy the twelve bench
   runs, lock, design, mutants and coverage pass.
-- Run Z3 adds 104 cells (3 registers, 56 cells, 9 repeaters, 8 buffers
-  and 5 delay cells of the new logic's timing repair, 23 antenna diodes),
-  moves none, and routes 296 nets again against the 160 whose pins change
+- Run Z4 adds 133 cells (4 registers, 59 cells, 9 repeaters, 31 buffers
+  and 5 delay cells of the new logic's timing repair, 25 antenna diodes),
+  moves none, and routes 445 nets again against the 192 whose pins change
   (`runs/combiner_eco_1_2.rst`). The patch is found by simulation
   (`flow/combiner_eco/netlist_patch.py`) and proved by a SAT solver on
   every input that it reaches (`prove_patch.py`, in `patch_loop.py`);
   sign-off's equivalence checks against the patched synthesis and the
-  patched RTL pass on runs Z2 and Z3.
+  patched RTL pass on runs Z2, Z3 and Z4.
+- Own CI (`.ci/run` on a clean clone with an empty HOME) at commit
+  7a3ab23: 19 passed, 0 failed, in 76 minutes.
 
 Closed:
 
@@ -224,26 +228,23 @@ Closed:
 Open and weak points:
 
 - Release 1.2 is not signed off, so its layout is not for hand-off yet.
-  Run Z3's sign-off: SIGNOFF FAIL, 29 passed; failed electrical: slew at
-  ss on the four pins of the new net of `eco_25` (a `nor3_1`, 1.351 ns
-  against 1 ns). The stage reads the SPEF of the released wires over its
-  estimates, and reading it drops the estimates of the nets that it lacks,
-  so its repair saw the new nets without their wires: on run Z3's
-  database `eco_25/Y` reads 1.615 ns estimated and 0.434 ns once that SPEF
-  is read. Commit aa88a12 runs repair_design on the estimates alone,
-  before and after placement; a dry run of it on run Z3's patch, stopped
-  before routing, sized `eco_25` to `nor3_4` and left no new net over the
-  limits on the estimates. It has not been routed or signed off, and `make
-  combiner-eco` at that commit and later no longer makes run Z3 (commit
-  9d3dc20 does). Next: run the stage to GDS and its sign-off again. Run Z2 failed the same
-  way on that net and on a released net that fed a new cell, which run
-  Z3's repeater mends. The goal on nets routed again is open (296 against
-  160, `signoff/pending`): the router moves neighbouring nets to clear the
-  new wires. `runs/signoff.csv` keeps run W's rows, since run Z3 is not a
-  release.
-- In run Z3 the new synchronizer's two flops take their reset through two
-  repeaters that they need no more: the stage judged the distance from
-  their logic target before placing them beside their scan neighbours.
+  Run Z4's sign-off gives SIGNOFF OPEN, 30 passed: every check of the
+  layout passes, and the goal on nets routed again is open (445 against the
+  192 whose pins change, `signoff/pending`): the detailed router clears
+  the faults of the new wires and of the diodes by moving neighbouring
+  nets, and has no option to hold other nets' wires. So `signoff run
+  --release` cannot pass at the ECO level. `runs/signoff.csv` holds run
+  Z4's figures for the ECO level. Runs Z2 and Z3 failed on the slew of new
+  nets, which the stage repaired without their wires; run Z4's stage
+  (commit aa88a12 and later) repairs on the estimates before and after
+  placement.
+- In run Z4, as in run Z3, the new synchronizer's two flops take their
+  reset through two repeaters that they need no more: the stage judged the
+  distance from their logic target before placing them beside their scan
+  neighbours. The new `snap_en_vector` stands beside a scan neighbour 300.6
+  um from its logic target (run Z3 found one nearer); why was not read.
+- `make handoff` was not run on run Z4, and `make signoff` from a clean
+  checkout was not run with the release 1.2 stage (about five hours).
 - Run Z, the first layout of release 1.2 (commit d4c39e5, made in pieces),
   failed sign-off on setup, hold, slew, clock slew, equivalence and the RTL
   check: its patch rested on a released net that random patterns had taken
@@ -259,8 +260,8 @@ Open and weak points:
   input hold +0.075 ns rests on the macros' typical view.
 - The floorplan check prints the top's 25 `clk` chains of 555 or 556 flops
   as a note: they are over the planning limit of 550 and under the limit of
-  600 that the requirements set. Release 1.2 adds one flop to one of them
-  (557). Until commit 6e58090 the check failed on
+  600 that the requirements set. Release 1.2 adds one flop to each of two
+  of them (556 and 557). Until commit 6e58090 the check failed on
   them, so its release fault could not be planted.
 - A clock-stop assertion per gated domain in the top bench is not in: the
   bench may not reach inside the design, and no port shows a gate clock. A
