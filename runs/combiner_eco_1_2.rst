@@ -484,8 +484,9 @@ added: 4 registers, 59 cells, 9 repeaters, 31 buffers and 5 delay cells,
 Own checks on run Z4: scan shift passes (50 chains, 140 to 557 flops, 458
 s), flat timing passes in func, shift and bist at ss and ff (setup +0.099
 ns, hold +0.008 ns, shift setup +9.967 ns), the SRAM read check passes
-(+2.147 ns over 320 paths) and four-state passes (0 of 52 control bits
-unknown).
+(+2.147 ns over 320 paths), four-state passes (0 of 52 control bits
+unknown) and idle power passes (2.83%, 3.795 against 134.250 mW; 7,676 s
+beside the sign-off and a CI run).
 
 Sign-off of run Z4 (``signoff run signoff/combiner_eco.toml -j 8
 --record`` on the files of commit 7a3ab23, 116 minutes beside the own
@@ -513,3 +514,9 @@ its 23 figures to ``runs/signoff.csv`` in place of run W's.
 
 The picture shows the part of the top that holds the new cells (boxes) on
 run Z4's GDS.
+
+Not run or not checked on run Z4: ``make handoff``, which needs release
+1.0's top sign-off of the same build (not run on run Y); ``make signoff``
+from a clean checkout with the release 1.2 stage; ``signoff run
+--release`` at the ECO level, which cannot pass with the goal on nets
+routed again open.

@@ -76,7 +76,7 @@ kept (`runs/combiner_eco_1_2.rst`). The partition outline is
 | release 1.2 setup and hold, every mode, ss and ff, extracted | no negative slack | setup +0.097 ns at ss, hold +0.010 ns at ff | same run |
 | release 1.2 ECO: cells added, cells moved, nets routed again | 133, 0, 192 (the planned change) | 133, 0, 445 | same run |
 | release 1.2 own checks | pass | scan shift 50 chains (140 to 557 flops), flat timing PASS (setup +0.099 ns at ss, hold +0.008 ns at ff, shift +9.967 ns), SRAM read +2.147 ns, four-state: all pass | `make scan-shift-eco`, `flat-timing-eco`, `sram-capture-eco`, `four-state-eco` on run Z4 |
-| release 1.2 idle power in a downlink slot | 15% of full load | 2.83% (3.795 mW against 134.218 mW) on run Z3; run Z4's had not ended at this commit | `make idle-power-eco` on run Z3 |
+| release 1.2 idle power in a downlink slot | 15% of full load | 2.83% (3.795 mW against 134.250 mW) | `make idle-power-eco` on run Z4 |
 
 ## Documents
 
@@ -243,8 +243,10 @@ Open and weak points:
   distance from their logic target before placing them beside their scan
   neighbours. The new `snap_en_vector` stands beside a scan neighbour 300.6
   um from its logic target (run Z3 found one nearer); why was not read.
-- `make handoff` was not run on run Z4, and `make signoff` from a clean
-  checkout was not run with the release 1.2 stage (about five hours).
+- `make handoff` stops on run Z4's build: it needs release 1.0's top
+  sign-off of the same build, which was not run on run Y. `make signoff`
+  from a clean checkout was not run with the release 1.2 stage (about five
+  hours).
 - Run Z, the first layout of release 1.2 (commit d4c39e5, made in pieces),
   failed sign-off on setup, hold, slew, clock slew, equivalence and the RTL
   check: its patch rested on a released net that random patterns had taken
