@@ -188,8 +188,9 @@ Release 1.2:
   every input that it reaches (`prove_patch.py`, in `patch_loop.py`);
   sign-off's equivalence checks against the patched synthesis and the
   patched RTL pass on runs Z2, Z3 and Z4.
-- Own CI (`.ci/run` on a clean clone with an empty HOME) at commit
-  7a3ab23: 19 passed, 0 failed, in 76 minutes.
+- Own CI (`.ci/run` on a clean clone with an empty HOME) at commits
+  7a3ab23 and c489925: 19 passed, 0 failed, in 76 minutes each; the later
+  commits change only the README and the run record.
 
 Closed:
 
